@@ -436,8 +436,20 @@ module capture (
                        hold_exists && hold_sent,
                        hold_exists};
 
+  // The checks below judge the unit only after a reset has reached it since
+  // the simulation began, so that an arbitrary start state, which the
+  // registered reset clears one cycle late, is never judged. The register
+  // drives nothing but the checks and its start value is part of the bench.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(load_start && !load_ready))
         else $error("capture: load started without a buffer");
       assert (!(dec_done_valid && !decoding_replay && role[decoding_buf] != ROLE_DECODE))

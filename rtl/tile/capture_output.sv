@@ -141,8 +141,20 @@ module capture_output #(
   assign sent_capture = pop && tag[0][LAST] && tag[0][CAPTURE];
   assign sent_buf     = tag[0][1:0];
 
+  // The checks below judge the unit only after a reset has reached it since
+  // the simulation began, so that an arbitrary start state, which the
+  // registered reset clears one cycle late, is never judged. The register
+  // drives nothing but the checks and its start value is part of the bench.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && !pop && count == COUNT_W'(DEPTH)))
         else $error("capture_output: push while full");
     end

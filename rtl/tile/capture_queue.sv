@@ -47,8 +47,20 @@ module capture_queue #(
   assign not_empty = (count != '0);
 
   // Callers push only into a free slot and pop only a held entry
+  // The checks below judge the unit only after a reset has reached it since
+  // the simulation began, so that an arbitrary start state, which the
+  // registered reset clears one cycle late, is never judged. The register
+  // drives nothing but the checks and its start value is part of the bench.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(pop && count == '0))
         else $error("capture_queue: pop while empty");
       assert (!(push && !pop && count == COUNT_W'(DEPTH)))

@@ -371,8 +371,20 @@ module capture_record #(
   assign record_busy = result_pending || capture_pending
                     || (phase != PHASE_IDLE) || (fifo_count != '0);
 
+  // The checks below judge the unit only after a reset has reached it since
+  // the simulation began, so that an arbitrary start state, which the
+  // registered reset clears one cycle late, is never judged. The register
+  // drives nothing but the checks and its start value is part of the bench.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(result_push && result_pending && !take_result))
         else $error("capture_record: second result record while one waits");
       assert (!(capture_push && capture_pending && !take_capture))

@@ -419,8 +419,20 @@ module cnu_lane
   // A forward write is granted within one operation, a response always finds
   // the register it was asked for, and the two copies into the output buffer
   // never meet.
+  // The checks below judge the unit only after a reset has reached it since
+  // the simulation began, so that an arbitrary start state, which the
+  // registered reset clears one cycle late, is never judged. The register
+  // drives nothing but the checks and its start value is part of the bench.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(write_due && write_pending && !forward_granted));
       assert (!(response_valid && !a_asked && !b_asked));
       assert (!(copy_result && copy_v0));

@@ -336,8 +336,20 @@ module vnu
     item_u_list_held <= c2v_u_list;
   end
 
+  // The checks below judge the unit only after a reset has reached it since
+  // the simulation began, so that an arbitrary start state, which the
+  // registered reset clears one cycle late, is never judged. The register
+  // drives nothing but the checks and its start value is part of the bench.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       if (issue && !request_no_message) begin
         assert (!read_hits_write)
           else $error("vnu: V2C read of symbol %0d meets a C2V write in flight", request_symbol);
