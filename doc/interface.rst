@@ -77,12 +77,18 @@ reset.
 The reference of a frame is 24 beats of 64 bits, with ``ref_last`` on beat
 23. Symbol n occupies bits 6n+5 to 6n of the 1,536-bit word formed by beat 23
 down to beat 0 (beat 0 in bits 63:0). The array holds one frame of reference
-(24 beats) and ``ref_ready`` depends only on that space and on reset, never
-on the frame link.
+(24 beats). ``ref_ready`` depends only on that space, on ``run_enable`` and
+on reset, never on the frame link: like ``frm_ready`` it is low while
+``run_enable`` is clear, and it follows a change of ``run_enable`` one cycle
+later.
 
 The channel-model block must send a frame's reference without waiting for
 that frame to be accepted, and may send it up to one frame ahead of the frame.
-Frames and references pair in order. A ``ref_last`` on a beat other than 23, or
+Frames and references pair in order. A core reset empties the reference
+FIFO and drops the frame in flight, so after it the channel-model block
+restarts both links at the first beat of one frame, its reference beat 0
+and its frame beat 0, before the host sets ``run_enable``; neither link
+takes a beat until then. A ``ref_last`` on a beat other than 23, or
 a ``frm_last`` on a beat other than 255, is a protocol error whose outcome is
 not specified.
 
@@ -226,8 +232,10 @@ Bits     Trailer field
 127:13   Zero
 =======  ==================================================================
 
-A replay's record is classified and counted like any other, and no verdict is
-sent for it.
+A replay's record is classified like any other, and no verdict is sent for
+it. It counts only in REPLAYS, never in RESULTS, CORRECT, MISCORRECTED,
+FAILED, SYMBOL_ERRORS or ITERATIONS, so that those count each frame of the
+channel once and give its error rate.
 
 4.4 Capture record
 ------------------
@@ -332,14 +340,14 @@ Address        Name             Access  Reset     Function
 0x0008         STATUS           RO/W1C  1         Bit 0 all tiles idle, bit 1 configuration write refused (sticky, write 1 to clear)
 0x0010         COMMAND          WO      .         Bits 2:0 tile, bit 8 release, bit 9 replay, bit 10 clear the tile's sticky status
 0x0020         FRAMES           RO      0         Frames accepted on the frame link
-0x0024         RESULTS          RO      0         Result records sent to the host
-0x0028         CORRECT          RO      0         Results of class 0
-0x002C         MISCORRECTED     RO      0         Results of class 1
-0x0030         FAILED           RO      0         Results of class 2
+0x0024         RESULTS          RO      0         Result records sent to the host, replays excluded
+0x0028         CORRECT          RO      0         Results of class 0, replays excluded
+0x002C         MISCORRECTED     RO      0         Results of class 1, replays excluded
+0x0030         FAILED           RO      0         Results of class 2, replays excluded
 0x0034         CAPTURES         RO      0         Capture records sent to the host
 0x0038         REPLAYS          RO      0         Results of replays
-0x003C         SYMBOL_ERRORS    RO      0         Sum of the trailer's symbol errors
-0x0040         ITERATIONS       RO      0         Sum of the iterations of all results
+0x003C         SYMBOL_ERRORS    RO      0         Sum of the trailers' symbol errors, replays excluded
+0x0040         ITERATIONS       RO      0         Sum of the iterations of the results, replays excluded
 0x0100-013C    BASE[k]          RW      0         Base-matrix entry k, as the tile's BASE[k]
 0x0200-021C    TILE_STATUS[t]   RO      .         cfg_status of tile t
 =============  ===============  ======  ========  ==========================================================
@@ -364,7 +372,7 @@ the ports in and after each reset.
 Case                                    Outcome
 ======================================  ====================================================================
 core_rst_n low                          frm_ready, ref_ready and host_valid are low from the moment of assertion, without waiting for a clock edge. Tiles, dealer, reference FIFO, checker, drain, counters and configuration return to their reset values. Records and frames in flight are lost.
-core_rst_n high again                   The synchronizer releases the domain on the second core_clk edge after the input rises. frm_ready stays low until run_enable is set. ref_ready rises in the first cycle after the release. The first frame accepted has sequence number 0.
+core_rst_n high again                   The synchronizer releases the domain on the second core_clk edge after the input rises. frm_ready and ref_ready stay low until run_enable is set; ref_ready rises in the cycle after the write that sets it. The links restart at the first beat of one frame (section 2.2). The first frame accepted has sequence number 0.
 reg_rst_n low                           csr_ack and csr_rdata are low. The register handshake state of both domains returns to idle. Decoding, links and counters continue unchanged.
 reg_rst_n high again                    The reg_clk domain is released on the second reg_clk edge. A request raised in the first reg_clk cycle after the release is served.
 Register access during a core reset     A request that reaches the core domain while it is in reset is held and performed after the release, so a read returns the register's reset value and a write takes effect. A write performed before the reset asserts is then cleared by it. For a write raised less than one reg_clk period plus four core_clk periods before the reset asserts, either order is possible. An acknowledge that was already high stays high until the host lowers csr_req. Every access is acknowledged exactly once.
@@ -382,6 +390,7 @@ Case                                              Outcome
 Replay while HOLD's capture record is draining    Refused, status bit 4
 Release while HOLD's capture record is draining   Refused, status bit 5
 Release while a replay is queued or decoding      Refused, status bit 5
+Release while a replay's result record is read    Taken; the buffer takes no frame until the record has read it
 Replay while another replay is queued             Refused, status bit 4
 Capture verdict while HOLD exists                 The buffer becomes WAIT and the tile takes no frame until the release
 Release while a buffer is WAIT                    HOLD is freed and the oldest WAIT buffer becomes HOLD at once

@@ -314,13 +314,15 @@ module csr_core #(
       if (sent_capture) begin
         captures <= captures + 32'd1;
       end
-      if (sent_result) begin
+      // The error-rate counters take each channel frame once: a replay
+      // decodes a held frame again, so its result counts only in REPLAYS
+      if (sent_result && sent_replay) begin
+        replays <= replays + 32'd1;
+      end
+      if (sent_result && !sent_replay) begin
         results       <= results + 32'd1;
         symbol_errors <= symbol_errors + 32'(sent_errors);
         iterations    <= iterations + 32'(sent_iterations);
-        if (sent_replay) begin
-          replays <= replays + 32'd1;
-        end
         case (sent_class)
           2'd0:    correct      <= correct + 32'd1;
           2'd1:    miscorrected <= miscorrected + 32'd1;

@@ -203,6 +203,7 @@ module nbldpc_array (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
+    .run_enable   (run_enable),
     .ref_valid    (ref_valid),
     .ref_data     (ref_data),
     .ref_ready    (ref_ready),

@@ -6,6 +6,7 @@ module ref_packer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        run_enable,
 
   // Reference link
   input  logic        ref_valid,
@@ -32,6 +33,7 @@ module ref_packer (
   logic                   write;
   logic                   ready_q;
   logic                   ready_next;
+  logic                   enable_q;
   logic                   free_current;
   logic                   free_next;
 
@@ -164,8 +166,10 @@ module ref_packer (
       full           <= '0;
       write_index    <= '0;
       ready_q        <= 1'b1;
+      enable_q       <= 1'b0;
       symbol_ready_q <= 1'b0;
     end else begin
+      enable_q       <= run_enable;
       full           <= full_next;
       write_index    <= write ? write_next : write_index;
       ready_q        <= ready_next;
@@ -173,9 +177,11 @@ module ref_packer (
     end
   end
 
-  // ref_ready is also gated by the asynchronously asserted core reset, a
-  // single AND after the register
-  assign ref_ready    = ready_q && rst_n;
+  // ref_ready waits for run_enable as frm_ready does, so that after a core
+  // reset the reference link takes nothing until the host has started the
+  // run and both links begin with the same frame. It is also gated by the
+  // asynchronously asserted core reset, a single AND after the registers.
+  assign ref_ready    = ready_q && enable_q && rst_n;
   assign symbol_ready = symbol_ready_q;
 
 endmodule
