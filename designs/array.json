@@ -77,8 +77,10 @@
       "+test=ref_early",
       "+test=ref_trailing",
       "+test=core_reset",
+      "+test=ref_realign",
       "+test=reg_reset",
       "+test=csr_core_reset",
+      "+test=reg_abandon",
       "+test=first_cycle",
       "+test=capture_replay",
       "+test=backpressure",

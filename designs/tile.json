@@ -57,6 +57,7 @@
       "+test=failures",
       "+test=app_readout",
       "+test=hold_replay",
+      "+test=release_readout",
       "+test=reset_mid",
       "+test=cfg"
     ]

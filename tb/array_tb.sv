@@ -179,6 +179,7 @@ module array_tb;
   frame_t      frame_queue [$];
   frame_t      ref_queue   [$];
   int          ref_mode;
+  int          ref_stop_beat;
   logic        frame_gaps;
   int          host_mode;
   int          limit_written;
@@ -222,6 +223,7 @@ module array_tb;
   logic [15:0] base_model [16];
   logic        refused_sticky;
   logic        run_enable_possible;
+  realtime     ref_ready_rise;
 
   longint      progress_cycle;
 
@@ -265,12 +267,14 @@ module array_tb;
     end
     refused_sticky      = 1'b0;
     run_enable_possible = 1'b0;
+    ref_ready_rise      = -1.0;
     limit_written       = int'(CONTROL_RESET[7:4]);
   endfunction
 
   initial begin
     clear_core_state();
     ref_mode       = 0;
+    ref_stop_beat  = -1;
     frame_gaps     = 1'b0;
     host_mode      = 0;
     auto_release   = 1'b1;
@@ -373,6 +377,9 @@ module array_tb;
   endfunction
 
   function automatic logic ref_beat_may_go();
+    if (ref_stop_beat >= 0 && ref_beat >= ref_stop_beat) begin
+      return 1'b0;
+    end
     if (ref_mode == 2) begin
       return frame_active && frame_ordinal == ref_ordinal && last_ref_beat_of(frame_beat) >= ref_beat;
     end
@@ -618,10 +625,13 @@ module array_tb;
                      trailer, symbol_error_count, frame_class, capture, replay));
     end
 
-    count_results++;
-    count_class[frame_class]++;
-    count_symbol_errors += symbol_error_count;
-    count_iterations    += header_iterations(header);
+    // A replay counts only in REPLAYS
+    if (!replay) begin
+      count_results++;
+      count_class[frame_class]++;
+      count_symbol_errors += symbol_error_count;
+      count_iterations    += header_iterations(header);
+    end
     tile_decoded[tile]++;
     tile_last_iter[tile]  = header_iterations(header);
     tile_last_conv[tile]  = header_converged(header);
@@ -709,11 +719,15 @@ module array_tb;
         if (frm_ready !== 1'b0 || ref_ready !== 1'b0) begin
           fail($sformatf("frm_ready %b ref_ready %b while the core domain is in reset", frm_ready, ref_ready));
         end
-      end else if (core_edges == 2 && ref_ready !== 1'b1) begin
-        fail("ref_ready not high in the first cycle after the core reset's release");
       end
       if (frm_ready === 1'b1 && !run_enable_possible) begin
         fail("frm_ready high before run_enable was set");
+      end
+      if (ref_ready === 1'b1 && !run_enable_possible) begin
+        fail("ref_ready high before run_enable was set");
+      end
+      if (ref_ready === 1'b1 && ref_ready_rise < 0.0) begin
+        ref_ready_rise = $realtime;
       end
     end
   end
@@ -1081,6 +1095,21 @@ module array_tb;
     progress_cycle = cycle;
   endtask
 
+  // run_enable set after a core reset, with the reference FIFO empty, so
+  // ref_ready must rise between the request and its acknowledge
+  task automatic enable_after_reset(string where);
+    int id;
+    apply_write(REG_CONTROL, control | 32'h1);
+    id = csr_push(1'b1, REG_CONTROL, control, START_NORMAL);
+    csr_wait(id);
+    if (!csr_complete.exists(id)) begin
+      fail($sformatf("%s: run_enable write not completed", where));
+    end else if (ref_ready_rise < csr_rise_time[id] || ref_ready_rise > csr_ack_time[id]) begin
+      fail($sformatf("%s: ref_ready rose at %0.3f ns, expected between the run_enable request at %0.3f ns and its acknowledge at %0.3f ns",
+                     where, ref_ready_rise, csr_rise_time[id], csr_ack_time[id]));
+    end
+  endtask
+
   task automatic check_tiles(string where);
     logic [31:0] expected;
     logic [31:0] mask;
@@ -1255,6 +1284,63 @@ module array_tb;
     final_checks("end of core reset run");
   endtask
 
+  // A core reset once frame F's whole reference and 100 of its beats have
+  // been taken. The source first carries on with frame F+1's reference,
+  // which must wait for run_enable, and then restarts both links at the
+  // first beat of one frame, so every later record pairs with its own
+  // reference.
+  localparam int REALIGN_BEAT = 100;
+
+  task automatic run_ref_realign();
+    int one [$];
+
+    for (int index = 0; index < cases.count(SET_WORKLOAD); index++) begin
+      if (expected_iterations(cases.status(SET_WORKLOAD, index)) == 1) one.push_back(index);
+    end
+    if (one.size() < 6) begin
+      fail("bench: the workload set lacks six one-iteration frames");
+      return;
+    end
+
+    start_run();
+    configure(SET_WORKLOAD, 1'b1);
+    tiles_busy = 1'b1;
+    send(SET_WORKLOAD, one[0]);
+    send(SET_WORKLOAD, one[1]);
+
+    // Reset with frame F part-way and its reference complete
+    while (!(frame_active && frame_ordinal == 1 && frame_beat == REALIGN_BEAT)) tick();
+    if (!ref_count.exists(1) || ref_count[1] != REF_BEATS) begin
+      fail("bench: frame F's reference not complete at the reset");
+    end
+    #(period_ns / 4.0);
+    assert_core_reset();
+    tick(4);
+    #(period_ns / 4.0);
+    release_core_reset();
+
+    // F+1's reference offered at once, held off until run_enable
+    ref_queue.push_back('{set: 2'(SET_WORKLOAD), index: 8'(one[2]), number: '0, max_iter: 4'(limit_written)});
+    configure(SET_WORKLOAD, 1'b0);
+    tick(50);
+    if (ref_count.exists(0) && ref_count[0] != 0) begin
+      fail($sformatf("%0d beats of frame F+1's reference taken before run_enable", ref_count[0]));
+    end
+
+    // Source restarts both links at frame F+1
+    ref_queue.delete();
+    abandon_links();
+    for (int k = 2; k < 6; k++) begin
+      send(SET_WORKLOAD, one[k]);
+    end
+    enable_after_reset("realigned links");
+    tiles_busy = 1'b1;
+    final_checks("end of realign run");
+    if (count_results != 4) begin
+      fail($sformatf("%0d results after the realignment, expected 4", count_results));
+    end
+  endtask
+
   task automatic run_reg_reset();
     int id_abandoned;
     int id_first;
@@ -1300,6 +1386,108 @@ module array_tb;
       fail("request raised during reg reset not served after the release");
     end
     final_checks("end of reg reset run");
+  endtask
+
+  // An access that waits many core cycles is cut by a reset of the register
+  // domain alone: a read of the far tile's status, which waits for the
+  // polled status word, or a COMMAND write that waits for the configuration
+  // slot while a frame stalled by its reference holds the outbound bus.
+  // Access B, raised in the first reg_clk cycle after the release, must
+  // return its own data and take the only acknowledge of the round.
+  localparam int ABANDON_ROUNDS   = 4;
+  localparam int ABANDON_STOP     = 10;
+  localparam int ABANDON_B_CYCLES = 100;
+
+  task automatic abandon_round(int round, int frame);
+    logic        slot;
+    logic [15:0] address_b;
+    logic [31:0] expected_b;
+    logic [31:0] result;
+    realtime     release_time;
+    int          acks;
+    int          id_a;
+    int          id_b;
+
+    slot       = round >= 2;
+    address_b  = round[0] ? REG_CONTROL : REG_ID;
+    expected_b = round[0] ? control : ID_VALUE;
+    wait_quiet();
+
+    // Setup of the long access
+    if (slot) begin
+      ref_stop_beat = ABANDON_STOP;
+      send(SET_WORKLOAD, frame);
+      while (!(frame_active && frame_beat == (64 * ABANDON_STOP) / 6)) tick();
+      tick(20);
+      tile_command(0, COMMAND_CLEAR);
+      while (csr_queue.size() > 0 || csr_state != 0) tick();
+    end else begin
+      csr_read(REG_TILE_STATUS, result);
+    end
+
+    // Access A, cut in the middle
+    acks = ack_rises;
+    if (slot) begin
+      id_a = csr_push(1'b1, REG_COMMAND, 32'h1 | (COMMAND_CLEAR << 8), START_NORMAL);
+    end else begin
+      id_a = csr_push(1'b0, REG_TILE_STATUS + 16'(4 * (TILES - 1)), '0, START_NORMAL);
+    end
+    while (csr_req !== 1'b1) tick();
+    repeat (slot ? 12 : 2) @(posedge reg_clk);
+    #3.0;
+    if (csr_ack !== 1'b0) begin
+      fail($sformatf("round %0d: bench: access A acknowledged before the reset", round));
+    end
+    reg_rst_n = 1'b0;
+    id_b = csr_push(1'b0, address_b, '0, START_AT_RELEASE);
+    repeat (3) @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    release_time = $realtime;
+
+    // Access B
+    while (!csr_complete.exists(id_b) && $realtime < release_time + ABANDON_B_CYCLES * REG_PERIOD_NS) tick();
+    if (!csr_abandoned.exists(id_a)) begin
+      fail($sformatf("round %0d: bench: access A not abandoned", round));
+    end
+    if (!csr_complete.exists(id_b)) begin
+      fail($sformatf("round %0d: access B to %h raised after the reg reset not served in %0d reg_clk cycles", round,
+                     address_b, ABANDON_B_CYCLES));
+      ref_stop_beat = -1;
+      csr_wait(id_b);
+    end
+    if (csr_rise_time[id_b] > release_time + 0.01) begin
+      fail($sformatf("round %0d: bench: access B not raised in the first reg_clk cycle after the release", round));
+    end
+    if (csr_result[id_b] !== expected_b) begin
+      fail($sformatf("round %0d: access B to %h returned %h, expected %h", round, address_b, csr_result[id_b], expected_b));
+    end
+
+    // The stalled frame goes on, and no late acknowledge follows
+    ref_stop_beat = -1;
+    wait_quiet();
+    repeat (20) @(posedge reg_clk);
+    if (ack_rises - acks != 1) begin
+      fail($sformatf("round %0d: %0d acknowledges for the abandoned access and access B, expected 1", round,
+                     ack_rises - acks));
+    end
+  endtask
+
+  task automatic run_reg_abandon();
+    int frame;
+    frame = cases.find_frame(SET_WORKLOAD, CLASS_CORRECT, 1, 0);
+    if (frame < 0) begin
+      fail("bench: the workload set lacks a one-iteration frame");
+      return;
+    end
+    start_run();
+    configure(SET_WORKLOAD, 1'b1);
+    tiles_busy = 1'b1;
+    for (int round = 0; round < ABANDON_ROUNDS; round++) begin
+      abandon_round(round, frame);
+    end
+    final_checks("end of reg abandon run");
   endtask
 
   // A core reset at every core-cycle offset across a write and across a read.
@@ -1412,14 +1600,15 @@ module array_tb;
     if (csr_result[id_core] !== CONTROL_RESET) begin
       fail($sformatf("access in the first cycle after core reset: CONTROL reads %h", csr_result[id_core]));
     end
-    if (ref_count.exists(0) && ref_count[0] == 0) begin
-      fail("reference beat offered at the core release not taken in the first cycle");
-    end
     tick(100);
     if (frames_accepted != 0) begin
       fail("frame taken after the core reset before run_enable");
     end
-    configure(SET_WORKLOAD, 1'b1);
+    if (ref_count.exists(0) && ref_count[0] != 0) begin
+      fail("reference beat taken after the core reset before run_enable");
+    end
+    configure(SET_WORKLOAD, 1'b0);
+    enable_after_reset("first cycle run");
     tiles_busy = 1'b1;
 
     // An access in the first cycle after the register domain's reset
@@ -1440,6 +1629,7 @@ module array_tb;
   task automatic run_capture_replay();
     int tile;
     int miscorrected;
+    if (!$test$plusargs("cycles=")) cycle_limit = 140000;
     start_run();
     auto_release = 1'b0;
     configure(SET_FAILURES, 1'b1);
@@ -1531,10 +1721,48 @@ module array_tb;
     end
     wait_quiet();
     check_tiles("WAIT buffers now HOLD");
+    replay_rounds();
     for (int t = 0; t < TILES; t++) begin
       tile_command(t, COMMAND_RELEASE);
     end
     final_checks("end of holds in every tile");
+  endtask
+
+  // Every tile replays its failed HOLD frame several times. The replays
+  // must leave every error-rate counter as it was and count only in
+  // REPLAYS.
+  localparam int REPLAY_ROUNDS = 3;
+
+  localparam logic [15:0] RATE_COUNTERS [6] = '{REG_RESULTS, REG_CORRECT, REG_MISCORRECTED, REG_FAILED,
+                                                 REG_SYMBOL_ERRORS, REG_ITERATIONS};
+
+  task automatic replay_rounds();
+    logic [31:0] rates_before [6];
+    logic [31:0] replays_before;
+    logic [31:0] result;
+
+    for (int k = 0; k < 6; k++) begin
+      csr_read(RATE_COUNTERS[k], rates_before[k]);
+    end
+    csr_read(REG_REPLAYS, replays_before);
+
+    for (int round = 0; round < REPLAY_ROUNDS; round++) begin
+      for (int t = 0; t < TILES; t++) begin
+        tile_command(t, COMMAND_REPLAY);
+      end
+      wait_quiet();
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      csr_read(RATE_COUNTERS[k], result);
+      if (result !== rates_before[k]) begin
+        fail($sformatf("register %h reads %h after %0d replays, %h before them", RATE_COUNTERS[k], result,
+                       REPLAY_ROUNDS * TILES, rates_before[k]));
+      end
+    end
+    csr_expect(REG_REPLAYS, replays_before + 32'(REPLAY_ROUNDS * TILES), "REPLAYS after the replay rounds");
+    check_counters("after the replay rounds");
+    check_tiles("after the replay rounds");
   endtask
 
   task automatic run_backpressure();
@@ -1622,8 +1850,10 @@ module array_tb;
       "ref_early":      run_reference(1);
       "ref_trailing":   run_reference(2);
       "core_reset":     run_core_reset();
+      "ref_realign":    run_ref_realign();
       "reg_reset":      run_reg_reset();
       "csr_core_reset": run_csr_core_reset();
+      "reg_abandon":    run_reg_abandon();
       "first_cycle":    run_first_cycle();
       "capture_replay": run_capture_replay();
       "backpressure":   run_backpressure();

@@ -169,6 +169,8 @@ module tile_tb;
   logic [31:0]  wait_numbers     [$];
   logic [31:0]  capture_expected [$];
   int           replays_outstanding;
+  logic [31:0]  replay_numbers   [$];
+  logic         replay_reading;
   logic         sticky_replay;
   logic         sticky_release;
 
@@ -222,6 +224,8 @@ module tile_tb;
     hold_number         = '0;
     hold_sent           = 1'b0;
     replays_outstanding = 0;
+    replay_numbers.delete();
+    replay_reading      = 1'b0;
     sticky_replay       = 1'b0;
     sticky_release      = 1'b0;
     frames_loaded       = 0;
@@ -462,13 +466,19 @@ module tile_tb;
   // Commands as the host issues them
   // ==========================================================================
 
+  // A replay whose result record has begun has finished decoding, so it no
+  // longer blocks a release or a further replay.
+  function automatic int replays_decoding();
+    return replays_outstanding - int'(replay_reading);
+  endfunction
+
   function automatic void model_command(logic [31:0] bits);
     logic drained;
     if (bits[2]) begin
       sticky_replay  = 1'b0;
       sticky_release = 1'b0;
     end
-    drained = hold_valid && hold_sent && replays_outstanding == 0;
+    drained = hold_valid && hold_sent && replays_decoding() == 0;
     if (bits[0]) begin
       if (drained) begin
         hold_valid = 1'b0;
@@ -479,10 +489,11 @@ module tile_tb;
         sticky_release = 1'b1;
       end
     end
-    drained = hold_valid && hold_sent && replays_outstanding == 0;
+    drained = hold_valid && hold_sent && replays_decoding() == 0;
     if (bits[1]) begin
       if (drained) begin
         replays_outstanding++;
+        replay_numbers.push_back(hold_number);
       end else begin
         sticky_replay = 1'b1;
       end
@@ -521,14 +532,16 @@ module tile_tb;
 
     number = header_sequence(header);
     if (header_replay(header)) begin
-      if (replays_outstanding == 0 || !hold_valid || number != hold_number) begin
+      if (replay_numbers.size() == 0 || number != replay_numbers[0]) begin
         fail($sformatf("replay record of frame %0d not expected", number));
         return;
       end
       if (replay_before_valid && result_order.size() > 0 && result_order[0] != replay_before) begin
         fail($sformatf("replay decoded ahead of the decode of frame %0d in progress", result_order[0]));
       end
+      void'(replay_numbers.pop_front());
       replays_outstanding--;
+      replay_reading = 1'b0;
       replays_seen++;
     end else begin
       if (result_order.size() == 0) begin
@@ -744,6 +757,9 @@ module tile_tb;
           end
           request_low_due = capture_expected.size() == 0 && replays_outstanding == 0 &&
                             cycle - request_rise < 1000 && res_data[3:0] == TYPE_RESULT;
+          if (res_data[3:0] == TYPE_RESULT && res_data[7] && replays_outstanding > 0) begin
+            replay_reading = 1'b1;
+          end
         end
         if (record_beats >= CAPTURE_BEATS) begin
           fail("record longer than a capture record");
@@ -897,7 +913,7 @@ module tile_tb;
     status[STATUS_HOLD]        = hold_valid;
     status[STATUS_HOLD_SENT]   = hold_valid && hold_sent;
     status[STATUS_WAIT]        = wait_numbers.size() > 0;
-    status[STATUS_REPLAY]      = replays_outstanding > 0;
+    status[STATUS_REPLAY]      = replays_decoding() > 0;
     status[STATUS_REPLAY_REF]  = sticky_replay;
     status[STATUS_RELEASE_REF] = sticky_release;
     status[STATUS_DECODING]    = decoding;
@@ -1148,6 +1164,106 @@ module tile_tb;
     check_status("end of replay run", ALL_FIELDS, 1'b0, 1'b1);
   endtask
 
+  // HOLD is released while its replay's result record is paused part-way.
+  // The other two buffers are then busy, so a frame offered at once could
+  // only go to the released buffer, which the record still reads.
+  localparam int CAPTURE_PAUSE_BEAT = 40;
+  localparam int READOUT_PAUSE_BEAT = 6;
+  localparam int READOUT_WATCH      = 600;
+
+  task automatic run_release_readout();
+    int fail_a;
+    int ok_set;
+    int ok_b;
+    int ok_c;
+    int ok_d;
+
+    start_run();
+    auto_release = 1'b0;
+    spine        = 1;
+    configure(SET_FAILURES, cases.max_iter(SET_FAILURES));
+    wait_cfg_sent();
+    fail_a = cases.find_frame(SET_FAILURES, CLASS_FAILED, 0, 0);
+    ok_set = cases.same_matrix(SET_FAILURES, SET_CLEAN) ? SET_CLEAN : SET_FAILURES;
+    ok_b   = cases.find_frame(ok_set, CLASS_CORRECT, 1, 0);
+    ok_c   = cases.find_frame(ok_set, CLASS_CORRECT, 1, 1);
+    ok_d   = cases.find_frame(ok_set, CLASS_CORRECT, 1, 2);
+    if (fail_a < 0 || ok_b < 0 || ok_c < 0 || ok_d < 0) begin
+      fail("bench: the sets lack a failing frame or three one-iteration frames");
+      return;
+    end
+
+    // Release while the capture record is paused part-way
+    send(SET_FAILURES, fail_a);
+    wait_results();
+    grant_pause_beat = CAPTURE_PAUSE_BEAT;
+    while (record_beats < CAPTURE_PAUSE_BEAT) tick();
+    tick(2 * spine + 20);
+    issue_command(COMMAND_RELEASE);
+    expect_status_after("release while the capture record is paused", ROLE_FIELDS);
+    if (!cfg_status[STATUS_RELEASE_REF]) begin
+      fail("release during the capture record's drain not refused");
+    end
+    issue_command(COMMAND_CLEAR);
+    grant_pause_beat = 0;
+    wait_quiet();
+    check_status("capture record drained", ALL_FIELDS, 1'b0, 1'b1);
+
+    // Release 500 cycles into the replay's decode
+    issue_command(COMMAND_REPLAY);
+    tick(500);
+    issue_command(COMMAND_RELEASE);
+    tick(2 * spine + 20);
+    check_status("release while the replay decodes", ROLE_FIELDS | 32'h40, 1'b1, 1'b0);
+    if (!cfg_status[STATUS_RELEASE_REF]) begin
+      fail("release during the replay's decode not refused");
+    end
+    issue_command(COMMAND_CLEAR);
+
+    // Two frames fill the other buffers while the replay decodes
+    send(ok_set, ok_b);
+    send(ok_set, ok_c);
+    while (frame_queue.size() > 0 || sending) tick();
+    tick(2 * spine + 20);
+    if (replays_decoding() != 1 || result_order.size() != 2) begin
+      fail("bench: the replay ended before both frames were loaded");
+    end
+
+    // Replay's result record stopped a few beats in
+    grant_pause_beat = READOUT_PAUSE_BEAT;
+    while (!(replay_reading && record_beats >= READOUT_PAUSE_BEAT)) tick();
+    tick(2 * spine + 20);
+    if (record_beats >= TILE_RESULT_BEATS) begin
+      fail("bench: the replay's result record did not pause");
+    end
+
+    // Release taken, new frame offered at once
+    issue_command(COMMAND_RELEASE);
+    if (hold_valid || sticky_release) begin
+      fail("bench: release during the replay's record not modelled as taken");
+    end
+    send(ok_set, ok_d);
+    for (int count = 0; count < READOUT_WATCH; count++) begin
+      if (frm_free) begin
+        fail("frm_free high while the released buffer's record is paused");
+        break;
+      end
+      tick();
+    end
+    if (frame_queue.size() != 1) begin
+      fail("a frame was taken while the released buffer's record is paused");
+    end
+    check_status("release during the replay's record", ROLE_FIELDS | 32'h40, 1'b1, 1'b0);
+
+    // Record finished, then the new frame goes to the freed buffer
+    grant_pause_beat = 0;
+    wait_quiet();
+    check_status("end of release readout run", ALL_FIELDS, 1'b0, 1'b1);
+    if (replays_seen != 1 || results_seen != 5) begin
+      fail($sformatf("bench: %0d replay records and %0d result records, expected 1 and 5", replays_seen, results_seen));
+    end
+  endtask
+
   task automatic run_reset_mid();
     int set;
     set   = SET_WORKLOAD;
@@ -1301,14 +1417,15 @@ module tile_tb;
   initial begin
     tick(2);
     case (test)
-      "workload":    run_workload();
-      "clean":       run_set(SET_CLEAN);
-      "failures":    run_set(SET_FAILURES);
-      "app_readout": run_app_readout();
-      "hold_replay": run_hold_replay();
-      "reset_mid":   run_reset_mid();
-      "cfg":         run_cfg();
-      default:       fail($sformatf("unknown test %s", test));
+      "workload":        run_workload();
+      "clean":           run_set(SET_CLEAN);
+      "failures":        run_set(SET_FAILURES);
+      "app_readout":     run_app_readout();
+      "hold_replay":     run_hold_replay();
+      "release_readout": run_release_readout();
+      "reset_mid":       run_reset_mid();
+      "cfg":             run_cfg();
+      default:           fail($sformatf("unknown test %s", test));
     endcase
     $display("run %s: %0d results, %0d captures, %0d replays, %0d cycles", test, results_seen, captures_seen,
              replays_seen, cycle);
