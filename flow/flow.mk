@@ -209,9 +209,11 @@ build/array/final.odb: build/array/final.sha256
 build/array/final.png: build/array/final.odb flow/common/picture.tcl
 	$(call picture,build/array/final/nbldpc_array.def,$@,build/tile/abstract/nbldpc_tile.lef,Nets/Power Nets/Ground)
 
-# The eight tiles come in from the tile's own GDS
+# The eight tiles come in from the tile's own GDS. The stream reads LEF
+# paths from the DEF's folder, so the tile's LEF is given in full; without
+# its size the flipped tiles of the southern row would land below the die.
 build/array/final/nbldpc_array.gds: build/array/final.odb build/tile/final/nbldpc_tile.gds flow/gds.py
-	$(call stream,build/array/final/nbldpc_array.def,$@,build/tile/abstract/nbldpc_tile.lef,build/tile/final/nbldpc_tile.gds)
+	$(call stream,build/array/final/nbldpc_array.def,$@,$(abspath build/tile/abstract/nbldpc_tile.lef),build/tile/final/nbldpc_tile.gds)
 
 # ============================================================================
 # Floorplan and scan targets

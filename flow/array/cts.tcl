@@ -15,6 +15,10 @@ run_hook session
 load_stage place
 run_hook constraints
 
+# Repairs keep a fifth of the cells' 320 ps slew limit in hand, for the
+# wire that the routes in the spine add to the estimates
+set_max_transition 256 [current_design]
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------------
@@ -23,7 +27,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Scan stitching and repair leave some ports on logic directly. Each gets a
 # buffer of its own, so that the port's load and drive stay apart from it.
+# The scan output ports lie beyond a tile, so the nets of their buffers are
+# long and are repaired for slew like the rest.
 buffer_bare_ports BUFx2_ASAP7_75t_R
+estimate_parasitics -placement
+repair_design -cap_margin 20
+fence_new_cells
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -108,6 +117,7 @@ fence_new_cells
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_max_transition 256 [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree core_clk

@@ -180,16 +180,23 @@ foreach {lane tile_index} $lane_rows {
   }
 }
 
-# Scan ports of chain k beside tile k, on the north edge for the northern
-# row and the south edge for the southern row, since each chain leaves
-# through its tile. Chain 8 stays with the register port.
+# Scan ports of chain k at the mouth of the gap west of tile k (the head
+# strip for column 0), on the north edge for the northern row and the south
+# edge for the southern row, since each chain passes through its tile. The
+# gap's rows take the ports' buffers and hold cells beside the pins, and
+# the tile's scan input lies at its west end. Chain 8 stays with the
+# register port.
 foreach inst $tiles {
   regexp {(\d+)$} [wrapper_name $inst] -> index
-  lassign [inst_box_um $inst] left bottom right top
+  set column [expr {$index % $columns}]
   set edge [expr {$index < $columns ? "top" : "bottom"}]
-  set centre [expr {($left + $right) / 2}]
+  set west_edge [expr {[lindex $column_x 0] - $column_gap}]
+  if {$column} {
+    set west_edge [expr {[lindex $column_x [expr {$column - 1}]] + $tile_width}]
+  }
+  set centre [expr {([lindex $column_x $column] + $west_edge) / 2}]
   place_pins_in_order [list "scan_in\[$index\]" "scan_out\[$index\]"] M5 $edge \
-    [expr {$centre - 5.0}] [expr {$centre + 5.0}]
+    [expr {$centre - 2.0}] [expr {$centre + 2.0}]
 }
 
 # core_clk enters at the spine, the rest of the interface around it

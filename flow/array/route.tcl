@@ -16,6 +16,10 @@ load_stage cts
 run_hook constraints
 set_propagated_clock [all_clocks]
 
+# Repairs keep a fifth of the cells' 320 ps slew limit in hand, for the
+# wire that the routes in the spine add to the estimates
+set_max_transition 256 [current_design]
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
