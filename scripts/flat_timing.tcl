@@ -147,6 +147,29 @@ if {[llength $block_pins]} {
 }
 
 # ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+# The output budgets leave little for the clock's insertion at the launching
+# registers, so the worst output path is given with the arrival of the clock
+# at its launch pin. Its slack is part of the verdict above.
+set output_worst ""
+set output_port ""
+set output_launch ""
+set output_ends [find_timing_paths -to [all_outputs] -path_delay $path_delay -group_path_count 1 \
+                   -endpoint_path_count 1 -sort_by_slack]
+if {[llength $output_ends]} {
+  set end [lindex $output_ends 0]
+  set output_worst [sta::time_sta_ui [$end slack]]
+  set output_port [get_full_name [$end endpoint]]
+  set launch [$end startpoint]
+  set output_launch [get_property $launch arrival_max_rise]
+  if {![string is double -strict $output_launch]} {
+    set output_launch ""
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock skew
 # ----------------------------------------------------------------------------
 
@@ -214,6 +237,9 @@ if {$skipped} {
 if {$unannotated || $partial} {
   lappend failures "$unannotated nets without parasitics and $partial nets with some"
 }
+if {$output_worst eq ""} {
+  lappend failures "no timed path to an output port"
+}
 if {$worst < 0} {
   lappend failures [format "%s slack %.1f ps" $check $worst]
 }
@@ -231,6 +257,9 @@ foreach line [list \
     [format "%-28s %.1f" ${check}_wns_ps          [expr {min(0.0, $worst)}]] \
     [format "%-28s %.1f" ${check}_tns_ps          $total] \
     [format "%-28s %s"   boundary_ws_ps           [expr {$boundary_worst eq "" ? "none" : [format %.1f $boundary_worst]}]] \
+    [format "%-28s %s"   output_ws_ps             [expr {$output_worst eq "" ? "none" : [format %.1f $output_worst]}]] \
+    [format "%-28s %s"   output_worst_port        [expr {$output_port eq "" ? "none" : $output_port}]] \
+    [format "%-28s %s"   output_launch_clock_ps   [expr {$output_launch eq "" ? "none" : [format %.1f $output_launch]}]] \
     [format "%-28s %d"   boundary_paths           $boundary_count] \
     [format "%-28s %d"   unannotated_nets         $unannotated] \
     [format "%-28s %d"   partial_nets             $partial] \
