@@ -153,18 +153,25 @@ handoff-array: build/array/final/nbldpc_array.gds
 # long for CI.
 SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
 
+# A whole run of one level. OPEN exits 0 like PASS, so the verdict line is
+# read, and anything but SIGNOFF PASS is listed as failed.
+# $(call signoff_level,LEVEL)
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) \
+	    > $(CHECKS_DIR)/signoff_$(1).log 2>&1; tail -3 $(CHECKS_DIR)/signoff_$(1).log; \
+	grep -q "^SIGNOFF PASS" $(CHECKS_DIR)/signoff_$(1).log || \
+	    echo "$(1) sign-off: $$(grep "^SIGNOFF" $(CHECKS_DIR)/signoff_$(1).log | tail -1)" >> $(SIGNOFF_FAILED)
+
 signoff:
 	@if [ "$$CI" = "true" ]; then echo "signoff: the full sign-off does not run in CI"; exit 1; fi
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) tile-gds tile-views || echo "tile build" >> $(SIGNOFF_FAILED)
 	$(MAKE) array-gds || echo "array build" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_CORES) --out build/signoff/tile || \
-	    echo "tile sign-off" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/array.toml -j $(SIGNOFF_CORES) --out build/signoff/array || \
-	    echo "array sign-off" >> $(SIGNOFF_FAILED)
+	$(call signoff_level,tile)
+	$(call signoff_level,array)
 	$(MAKE) scan-shift || echo "scan shift" >> $(SIGNOFF_FAILED)
 	$(MAKE) four-state || echo "four-state runs" >> $(SIGNOFF_FAILED)
 	$(MAKE) flat-timing || echo "flat timing" >> $(SIGNOFF_FAILED)
 	$(TARGETS_COMMAND) || echo "targets" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; sed "s/^/  /" $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every level and every own check passed"

@@ -53,6 +53,9 @@ and are not kept.
    * - scripts/flat_timing.tcl
      - The unrouted array, without top parasitics
      - Setup, hold, skew and parasitics items fail, exit 1
+   * - scripts/flat_timing.tcl, output paths
+     - The array's constraints with every set_output_delay removed
+     - "no timed path to an output port", verdict FAIL
    * - scripts/targets.py
      - A missing array netlist
      - The rows that need it FAIL
