@@ -12,7 +12,9 @@ Design review of the plan
 The plan was reviewed against the requirements before design work, in three
 parts: ordinary operation, limits and errors, and the budgets. Findings R1 to
 R12 come from that review. Findings D1 to D8 were found while the
-specification, the RTL and the layout were made. The table gives each failing case,
+specification, the RTL and the layout were made. Cases S1 to S5 come from a
+second review of the plan, made later by reading alone, and each was run on
+the design as it then stood. The table gives each failing case,
 its severity, the fix, and the test or run that covers it. Runs are named as
 BENCH:RUN (see *Testbench runs*) and flow runs by their record in runs/.
 
@@ -44,22 +46,22 @@ BENCH:RUN (see *Testbench runs*) and flow runs by their record in runs/.
      - A drain frees HOLD and a replay decodes the next frame; or a failing replay waits for a drain that already happened.
      - High
      - HOLD is freed only by a release command; a replay is taken only while HOLD exists and is drained; a replay returns no verdict.
-     - tile_tb:hold_replay, array_tb:capture_replay
+     - tile_tb:hold_replay, tile_tb:release_readout, array_tb:capture_replay
    * - R5
      - A one-beat reference packer makes ref_ready wait for frame beats; a whole reference sent before its frame deadlocks both links.
      - High
-     - Reference FIFO of one frame; ref_ready depends only on its space; the contract lets the reference lead by one frame.
+     - Reference FIFO of one frame; ref_ready depends only on its space and on run_enable; the contract lets the reference lead by one frame.
      - array_tb:ref_early, array_tb:ref_trailing
    * - R6
      - A core reset just after the acknowledge clears it, so reg_clk catches it with about 24% probability.
      - High
      - The core-side handshake registers reset with the register domain; a request not yet performed waits for the end of the core reset.
-     - array_tb:csr_core_reset
+     - array_tb:csr_core_reset, array_tb:reg_abandon
    * - R7
      - At the first edge of a reset a beat is taken or half a record offered; after reset, frames decode before the base matrix is loaded.
      - High
-     - frm_ready, ref_ready, host_valid and the tiles' inbound strobes are gated by the asynchronously asserted reset; frm_ready stays low until run_enable is set.
-     - array_tb:core_reset
+     - frm_ready, ref_ready, host_valid and the tiles' inbound strobes are gated by the asynchronously asserted reset; frm_ready and ref_ready stay low until run_enable is set.
+     - array_tb:core_reset, array_tb:ref_realign
    * - R8
      - The kit's 256x128 model ORs a write into the old word, so a rewritten C2V list diverges from the model.
      - High
@@ -125,3 +127,28 @@ BENCH:RUN (see *Testbench runs*) and flow runs by their record in runs/.
      - Low
      - The segment follows the tile's chains, so the tile's scan input stays on its port as in the RTL.
      - Array equiv in sign-off; scan shift simulation
+   * - S1
+     - A release during HOLD's capture drain, or while a replay is decoding or its result record is read, frees the buffer, and a new frame overwrites what the record still reads.
+     - High
+     - None needed. A release is refused (status bit 5) until the capture record has been sent and while a replay is queued or decoding; after the replay's decode a release is taken, but the buffer is offered to no frame until the record has read it.
+     - tile_tb:release_readout, which failed on a copy that offers the released buffer at once
+   * - S2
+     - After a core reset alone the reference FIFO takes the next frame's reference while frm_ready waits, so the resumed frame and every later one pair with wrong symbols.
+     - High
+     - ref_ready waits for run_enable as frm_ready does, and the link contract has the source restart both links at the first beat of one frame before run_enable is set.
+     - array_tb:ref_realign, which failed on the RTL before the fix
+   * - S3
+     - Replays of failed frames were counted as results, so the failure count, and the error rate taken from it, grew with every replay.
+     - Medium
+     - Replay results count only in REPLAYS; RESULTS, CORRECT, MISCORRECTED, FAILED, SYMBOL_ERRORS and ITERATIONS take each channel frame once.
+     - array_tb:capture_replay, which failed on the RTL before the fix
+   * - S4
+     - A register-port reset alone during a long access lets that access's completion acknowledge the next request.
+     - High
+     - None needed. The core-side handshake registers reset with the register port, the access in progress is dropped, and tile status comes from the polled word, so nothing returns late.
+     - array_tb:reg_abandon, which failed on a copy that leaves the handshake out of that reset
+   * - S5
+     - Counted from the edge at the core_clk pin, the clock's route from the west edge leaves under 40 ps of the host outputs' 501 ps.
+     - Low
+     - None needed. The budgets count from the mean clock arrival at the block's registers, as the integration notes state, and the chip's tree allows for the block's insertion, which the notes give. After the tree the worst output path has 121 ps of setup slack at SS.
+     - Flat timing's output figures (run 15)

@@ -169,9 +169,11 @@ at the height of the lane pins of that row's tiles, on M6. The M6 tracks
 are laid through the tiles' lane pins, and the lane ports are drawn on the
 same tracks. The other interface ports are spread over the west edge on
 M4, with ``core_clk`` at the spine. The scan ports of chain k (0 to 7)
-stand on the north or south edge beside tile k, because the chain leaves
-through that tile. The core grid keeps 1.08 um from the tiles, so that its
-M6 straps in the gaps stay clear of the lane pins.
+stand on the north or south edge at the mouth of the gap west of tile k
+(the head strip for column 0), because the chain passes through that tile
+and the gap's rows hold the ports' buffers and hold cells beside the pins.
+The core grid keeps 1.08 um from the tiles, so that its M6 straps in the
+gaps stay clear of the lane pins.
 
 2.2 Spine
 ---------
@@ -208,7 +210,7 @@ meet, or the unit of most of their neighbours, so that the merge of a
 column's return bus stays with the column's tiles. Cells that repair adds
 join the fence they stand in, or stay in a gap between tiles. The fences
 are lifted while the clock tree is built, because the tree builder would
-push its buffers out of them. After placement, 351, 347 and 319 nets cross
+push its buffers out of them. After placement, 354, 346 and 320 nets cross
 the three gaps in the spine, about three quarters of the routable tracks,
 and global routing ends without overflow.
 
@@ -219,26 +221,31 @@ The array's grid is an M8 and M9 mesh, whose M9 straps are its supply pins,
 with M7 straps of its own over the whole die. The tiles' M6 straps run
 east-west like M8, so they are joined by the M7 straps that cross them,
 whatever the tile's orientation. Rails and M5 and M6 straps feed the
-array's own cells. Vias from M6 to M7 use a cut pitch of 0.078 um and from
-M8 to M9 0.114 um, to keep the via arrays within the spacing rules.
+array's own cells, and the core grid keeps 1.08 um from the tiles. Vias
+from M6 to M7 use a cut pitch of 0.078 um and from M8 to M9 0.114 um, to
+keep the via arrays within the spacing rules. The table below lists the
+layers of the grid.
 
-=====  ============  ===========  ===========  ============================
+=====  ============  ===========  ===========  ==============================
 Layer  Direction     Width (um)   Pitch (um)   Use
-=====  ============  ===========  ===========  ============================
+=====  ============  ===========  ===========  ==============================
 M1-M2  east-west     0.018        0.54         rails of the array's rows
 M5     north-south   0.120        5.40         straps over the array's cells
 M6     east-west     0.288        10.80        straps over the array's cells
-M7     north-south   0.544        10.80        straps over everything, onto tile M6
-M8     east-west     1.600        21.60        mesh
-M9     north-south   1.600        21.60        mesh, supply pins
-=====  ============  ===========  ===========  ============================
+M7     north-south   0.544        9.324        straps over everything, onto
+                                               the tiles' M6
+M8     east-west     1.200        5.40         mesh
+M9     north-south   0.544        9.324        mesh, supply pins
+=====  ============  ===========  ===========  ==============================
 
-Eight tiles at 90 mW and about 15 mW of the array's own take 1.05 A, or
-3.5 uA/um2 over the die and 4.0 uA/um2 over a tile. Fed from every M9
-strap, the M7 straps between M8 straps drop 1.8 mV, the M8 straps between
-M9 straps 0.9 mV and the via arrays 0.5 mV. The sum, 3.2 mV, is 0.46% of
-the supply against the array's share of 2.0%, which leaves room for feed
-points at the bumps alone.
+Sign-off's drop analysis draws each tile's current, 65 mW or 93 mA, at the
+middle of its M6 supply straps, where thin M6 would carry it to the nearest
+M7 strap. The M7 and M9 pairs therefore straddle the middle of every tile,
+at a pitch of 9.324 um that fits 24 times in the column pitch and so stays
+in step from column to column. The current meets an M7 strap within
+0.3 um and climbs to M9 through M8 straps every 5.4 um. The analysis of
+the tiles' current gives 1.23% on VDD and 1.52% on VSS, against the
+array's share of 2.0%.
 
 3 Scan chains
 =============
@@ -253,9 +260,11 @@ Level        Chains  Clock  Order
 Tile         8       core   1,364 flops each, in equal slices west to east; each runs
                             north through the west half of its slice and back south
                             through the east half
-Array 0-7    8       core   array segment k (about 800 flops, nearest first from
-                            ``scan_in[k]``) then tile k's eight chains, which the netlist
-                            joins
+Array 0-7    8       core   tile k's eight chains, which the netlist joins, then array
+                            segment k (about 740 flops): a share of the head strip,
+                            nearest first from the tile's scan output, then the tile's
+                            half of its column's spine stage, ending on the flop nearest
+                            ``scan_out[k]``
 Array 8      1       reg    the register port's own 67 flops
 ===========  ======  =====  ==========================================================
 

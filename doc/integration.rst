@@ -59,7 +59,11 @@ M9 mesh over the whole die, fed from the chip grid above.
 ========================
 
 Budgets count from the mean clock arrival at the block's registers. The
-chip's paths to and from the block must meet them.
+chip's paths to and from the block must meet them, so the chip's clock tree
+must reach the ``core_clk`` pin earlier than its own registers by the
+block's insertion delay. On the flat timing of run 15 the ``core_clk``
+registers of both levels are reached 562 to 640 ps after the pin at SS and
+351 to 401 ps after it at FF.
 
 ======================================  ===========  ===========
 Ports                                   Input        Output

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. array_route.rst : runs 10, 12 and 13, routing the array
+.. array_route.rst : runs 10, 12, 13 and 15, routing the array
 .. ===========================================================================
 
-=====================================
-Runs 10, 12 and 13: routing the array
-=====================================
+===========================================
+Runs 10, 12, 13 and 15: routing the array
+===========================================
 
 1 Spine congestion
 ==================
@@ -74,3 +74,68 @@ checks: structure (28 inbound bits that the array never reads, now listed
 with their reason), equiv (the scan inputs above) and clocks (the port skew
 above). Its slack, routing, power and IR checks passed, with no router
 marker.
+
+4 Slew, drop and the stream (run 15)
+====================================
+
+Run 13's whole sign-off failed electrical, ir, drc and lvs on the layout::
+
+    FAIL  electrical  slew/func/SS: 8 pins over; worst port_buffer_scan_out_5_58544/A 0.3681 ns
+    FAIL  ir          drop/VDD 5.42 % (at most 2), 37.9 mV at u_tile7 (819.666, 76.836)
+    FAIL  drc, lvs    gds/cells: u_tile4 (nbldpc_tile) is not at its place in the GDS
+
+Four causes were found, and each was mended in the scripts.
+
+==========================================  ============================================================
+Cause                                       Fix
+==========================================  ============================================================
+Repairs after placement kept no slew        Every stage up to the route keeps a fifth of the 320 ps
+margin, and the ports' buffers, added       limit in hand (set_max_transition 256), and the ports'
+after placement, were never repaired        buffers are repaired for slew
+Scan segments ended far from their          Segment k holds the tile's half of its column's spine
+scan_out port, and the ports beside the     stage and a share of the head strip, and ends on the flop
+tiles' middles had no row within 106 um     nearest its port; the ports stand at the mouth of the gap
+for their buffers and hold cells            west of their tile, beside rows
+The drop analysis draws each tile's         M7 and M9 pairs at 9.324 um (24 to a column) straddle the
+current at the middle of its M6 straps,     middle of every tile, and M8 straps run every 5.4 um
+up to 6 um of M6 from the nearest M7 strap
+The stream read the tile's LEF by a path    The tile's LEF is given by its full path
+relative to the DEF, found none, and
+flipped the southern tiles about their
+origin
+==========================================  ============================================================
+
+Run 15 took the RTL of commit f57a0e2 (ref_ready waits for run_enable, and
+replays leave the error-rate counters) through the flow with the scripts of
+commit a5e71fc, after a tile rebuilt from the same RTL. The table gives its
+stages with the flow's own figures (SS setup, FF hold). Global routing ended
+without overflow, and the router's violations fell from 1,059 to 0 in six
+passes.
+
+======  ==========  ========  =========  ========  =======
+Stage   Instances   WNS (ps)  Hold (ps)  Overflow  Markers
+======  ==========  ========  =========  ========  =======
+place   18,908      +19.3     +0.2       .         .
+cts     21,421      +1.2      +9.6       .         .
+groute  21,421      -75.7     -26.6      0         .
+route   24,966      +21.2     +2.7       0         0
+final   24,966      +80.0     +8.7       .         0
+======  ==========  ========  =========  ========  =======
+
+The GDS now holds the four southern tiles mirrored in place, from 1.08 to
+153.9 um, under the northern row from 165.78 to 318.6 um. Sign-off of the
+logic, timing, layout and deck groups
+(``signoff run signoff/array.toml --only logic,timing,layout,decks``) passed
+electrical, lvs, slack, clocks, routing and the rest, and failed only on
+the pending rows of electrical, ir and lvs, under which nothing fails any
+more::
+
+    FAIL  electrical   13 of 14 items passed, 628 s
+            fail pending/*: nothing fails under the pending row array:electrical: remove the row
+    FAIL  lvs          7 of 8 items passed, 977 s
+            fail pending/*: nothing fails under the pending row array:lvs: remove the row
+
+That run had no tile run to take the tiles' power from, so its drop
+figures counted the array's own cells alone. With the tile's whole run
+present (65.08 mW a tile), ``--only ir,power`` gave 1.23% on VDD and 1.52%
+on VSS against 2.0%, and 527.8 mW in all.
