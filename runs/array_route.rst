@@ -127,13 +127,32 @@ The GDS now holds the four southern tiles mirrored in place, from 1.08 to
 logic, timing, layout and deck groups
 (``signoff run signoff/array.toml --only logic,timing,layout,decks``) passed
 electrical, lvs, slack, clocks, routing and the rest, and failed only on
-the pending rows of electrical, ir and lvs, under which nothing fails any
+the pending rows of electrical, ir, lvs and drc, under which nothing fails any
 more::
 
     FAIL  electrical   13 of 14 items passed, 628 s
             fail pending/*: nothing fails under the pending row array:electrical: remove the row
     FAIL  lvs          7 of 8 items passed, 977 s
             fail pending/*: nothing fails under the pending row array:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 6176 s
+            fail pending/*: nothing fails under the pending row array:drc: remove the row
+            note: the deck ran on 602 of the die's 3008 windows; --seed draws others
+
+Its figures are given below.
+
+==========  ===============================================================
+Check       Result
+==========  ===============================================================
+slack       setup +89.0 ps (func, SS), hold +7.7 ps (FF), output setup
+            +165.2 ps at ``frm_ready``
+clocks      core_clk port skew 47.8 ps of 58.8 ps at the reset register
+electrical  worst slew 218.7 ps at SS against 320 ps, no pin over
+lvs         no open, short or missing label over 28,091 nets, the eight
+            tiles in place in the GDS
+drc         no marker beyond the rules that stock blocks break, on 602 of
+            3,008 windows (the deck's share for a die of this size)
+routing     0 router markers, 0 opens, 419,410 um of wire
+==========  ===============================================================
 
 That run had no tile run to take the tiles' power from, so its drop
 figures counted the array's own cells alone. With the tile's whole run
