@@ -31,6 +31,8 @@ Run  Level and stage reached         Commit     Instances     WNS (ps)  TNS (ps)
 12   Array route, fences             6994f1f    23,300        0 (+84)   0         0 (+8.6)   0         0      .            array_route
 13   Array route, scan and skew fix  7cd2a28    24,379        0 (+20)   0         0 (+8.3)   0         0      3,681        array_route
 14   Flat timing, both levels        dffed49    453,875       0 (+65)   0         0 (+6.9)   .         .      .            flat_checks
+15   Array route, grid, slew, GDS    a5e71fc    24,966        0 (+80)   0         0 (+8.7)   0         0      3,719        array_route
+16   Flat timing, both levels        b21faa9    454,462       0 (+68)   0         0 (+6.9)   .         .      .            flat_checks
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.

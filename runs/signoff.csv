@@ -1,4 +1,20 @@
 name,figure,value
+array,bench_elementary_units,4
+array,bench_iteration_cycles,4751
+array,cell_area_um2,3718.5
+array,core_area_um2,296284
+array,die_area_um2,298990
+array,excepted_endpoints,284
+array,exceptions,8
+array,hold_slack_ns,0.007705
+array,iteration_work,19004
+array,max_delays_ns,1.176
+array,period_ns,1.176
+array,power_mw,527.785
+array,setup_slack_ns,0.088985
+array,synth_cells,14318
+array,timed_endpoints,29396
+array,wire_length_um,419410
 tile,bench_elementary_units,4
 tile,bench_iteration_cycles,4663
 tile,cell_area_um2,7513.89
