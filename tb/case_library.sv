@@ -144,6 +144,49 @@ module case_library ();
     end
   endtask
 
+  // Two frames of certain symbols, each position a one-entry list of symbol
+  // 0, except four. Check 2 of layer 0 combines two long lists, one with a
+  // gap of 9, and the last of the 12 entries of their elementary result
+  // follows a repeated symbol. Two more positions make the decision of one
+  // symbol of that check turn on that entry.
+  localparam logic [119:0] CERTAIN = {{11{10'h3C0}}, 10'h000};
+
+  task automatic craft_set();
+    logic [119:0] lists [2][4];
+    int           places [2][4];
+    decoder_model model;
+    decode_t      outcome;
+
+    lists[0]  = '{120'hF03C0F03C0F03C0F03C0F037C9B033, 120'hEDF48C3E8BA6AA2A9A43946459E43C,
+                  120'hF03C0F03C0F03C0F03C0F03C0F0015, 120'hF03C0F03C0F03C0F03C0F03C01E022};
+    lists[1]  = '{120'hF03C0F03C0F03C0F03C0F037C9B033, 120'hEDF48C3E8BA6AA2A9A43946459E43C,
+                  120'hF03C0F03C0F03C0F03C0F03C0F0021, 120'hF03C0F03C0F03C0F03C0F03C01641D};
+    places[0] = '{2, 34, 66, 164};
+    places[1] = '{2, 34, 130, 119};
+
+    model = new();
+    for (int k = 0; k < 16; k++) generated_matrix[k] = failures_set.matrix[k];
+    model.set_matrix(generated_matrix);
+    generated_max_iter = 1;
+    generated_count    = 2;
+    for (int f = 0; f < 2; f++) begin
+      for (int n = 0; n < SYMBOLS; n++) begin
+        generated_words[f * SYMBOLS + n] = {8'd0, CERTAIN};
+      end
+      for (int k = 0; k < 4; k++) begin
+        generated_words[f * SYMBOLS + places[f][k]] = {8'd0, lists[f][k]};
+      end
+      for (int n = 0; n < SYMBOLS; n++) begin
+        model.set_list(n, generated_words[f * SYMBOLS + n][119:0]);
+      end
+      outcome = model.decode(1);
+      generated_decisions[f] = outcome.decisions;
+      generated_status[f]    = {48'd0, 2'(class_of(outcome.converged, symbol_errors(outcome.decisions, '0))),
+                                9'(symbol_errors(outcome.decisions, '0)), outcome.converged, outcome.iterations,
+                                outcome.mask};
+    end
+  endtask
+
   function automatic logic [127:0] word(int set, int index, int symbol);
     case (set)
       SET_CLEAN:     return clean_set.word(index, symbol);

@@ -1407,6 +1407,15 @@ module tile_tb;
     wait_cfg_sent();
     send_set(SET_GENERATED);
     wait_quiet();
+    check_status("coefficient 47", ALL_FIELDS, 1'b0, 1'b1);
+
+    // One iteration of two frames whose decisions turn on the last entry of
+    // a long elementary result
+    cases.craft_set();
+    configure(SET_GENERATED, 1);
+    wait_cfg_sent();
+    send_set(SET_GENERATED);
+    wait_quiet();
     check_status("end of configuration run", ALL_FIELDS, 1'b0, 1'b1);
   endtask
 
