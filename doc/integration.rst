@@ -82,5 +82,7 @@ register map are specified in *Thornaby-NBLDPC ports, records and registers*.
 5 Open items
 ============
 
-The block is not yet signed off. The README and ``signoff/pending`` list the
-items that remain open, each with its figure.
+The block's sign-off verdict is OPEN on one item, the share of mutants that
+its benches catch (21 of 30 against 26), whose survivors cannot show at a
+port. Every timing, layout, deck and function check passed. The README and
+``signoff/pending`` give the figure.

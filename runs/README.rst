@@ -33,6 +33,8 @@ Run  Level and stage reached         Commit     Instances     WNS (ps)  TNS (ps)
 14   Flat timing, both levels        dffed49    453,875       0 (+65)   0         0 (+6.9)   .         .      .            flat_checks
 15   Array route, grid, slew, GDS    a5e71fc    24,966        0 (+80)   0         0 (+8.7)   0         0      3,719        array_route
 16   Flat timing, both levels        b21faa9    454,462       0 (+68)   0         0 (+6.9)   .         .      .            flat_checks
+17   make signoff: tile whole run    cee3430    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        full_signoff
+17   make signoff: array whole run   cee3430    24,966        0 (+89)   0         0 (+7.7)   0         0      3,719        full_signoff
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.
