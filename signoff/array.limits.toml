@@ -64,3 +64,8 @@ top_layer = "M7"
 figure = "iteration_work"
 value  = "bench_iteration_cycles * bench_elementary_units"
 max    = 19500
+
+# Outline at RTL freeze, 935.28 x 319.68 um: two rows of four tiles, 12 um channels and the head strip
+[[goal]]
+figure = "die_area_um2"
+max    = 299100

@@ -36,3 +36,8 @@ macro_mw = { fakeram_256x128 = 4.0, fakeram7_128x64 = 1.5 }
 figure = "iteration_work"
 value  = "bench_iteration_cycles * bench_elementary_units"
 max    = 19500
+
+# Outline at RTL freeze, 212.87 x 152.82 um for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 32600
