@@ -88,9 +88,26 @@ Frames and references pair in order. A core reset empties the reference
 FIFO and drops the frame in flight, so after it the channel-model block
 restarts both links at the first beat of one frame, its reference beat 0
 and its frame beat 0, before the host sets ``run_enable``; neither link
-takes a beat until then. A ``ref_last`` on a beat other than 23, or
-a ``frm_last`` on a beat other than 255, is a protocol error whose outcome is
-not specified.
+takes a beat until then.
+
+2.2.1 Framing check
+~~~~~~~~~~~~~~~~~~~
+
+Frames are delimited by the beat counts of the two links, not by their last
+flags. Each accepted beat's last flag is compared with the count, which
+expects ``frm_last`` on frame beat 255 and ``ref_last`` on reference beat 23
+only. Every beat whose flag disagrees sets a sticky STATUS bit (bit 2 for the
+frame link, bit 3 for the reference link) and adds one to FRM_LAST_ERRORS
+or REF_LAST_ERRORS (section 6). A frame with one beat too few or too many
+therefore counts two such beats, the one where the flag was expected and the
+one where it came.
+
+Nothing else changes. The frame is dealt and decoded by the count, so after a
+short or long frame every later frame, or its reference, is shifted by the
+missing or extra beats, and its result is counted as usual. The host reads
+STATUS bits 2 and 3 with the counters, and a run in which either bit is set
+gives no valid error-rate figures from the first misframed frame on. It
+recovers by a core reset and a restart of both links as described above.
 
 2.3 Host link
 -------------
@@ -337,7 +354,7 @@ Address        Name             Access  Reset     Function
 =============  ===============  ======  ========  ==========================================================
 0x0000         ID               RO      4E424C44  Identification
 0x0004         CONTROL          RW      0x86      Bit 0 run_enable, bit 1 capture failed frames, bit 2 capture miscorrected frames, bits 7:4 maximum iterations
-0x0008         STATUS           RO/W1C  1         Bit 0 all tiles idle, bit 1 configuration write refused (sticky, write 1 to clear)
+0x0008         STATUS           RO/W1C  1         Bit 0 all tiles idle, bit 1 configuration write refused, bit 2 frame link misframed, bit 3 reference link misframed (bits 3:1 sticky, write 1 to clear)
 0x0010         COMMAND          WO      .         Bits 2:0 tile, bit 8 release, bit 9 replay, bit 10 clear the tile's sticky status
 0x0020         FRAMES           RO      0         Frames accepted on the frame link
 0x0024         RESULTS          RO      0         Result records sent to the host, replays excluded
@@ -348,6 +365,8 @@ Address        Name             Access  Reset     Function
 0x0038         REPLAYS          RO      0         Results of replays
 0x003C         SYMBOL_ERRORS    RO      0         Sum of the trailers' symbol errors, replays excluded
 0x0040         ITERATIONS       RO      0         Sum of the iterations of the results, replays excluded
+0x0044         FRM_LAST_ERRORS  RO      0         Frame beats whose frm_last disagrees with beat 255 of the count
+0x0048         REF_LAST_ERRORS  RO      0         Reference beats whose ref_last disagrees with beat 23 of the count
 0x0100-013C    BASE[k]          RW      0         Base-matrix entry k, as the tile's BASE[k]
 0x0200-021C    TILE_STATUS[t]   RO      .         cfg_status of tile t
 =============  ===============  ======  ========  ==========================================================

@@ -166,5 +166,5 @@ reason = "state is reset to STATE_IDLE and only ever loaded with the three codes
 
 [[allow]]
 what   = "unread_input"
-names  = ["frm_last", "ref_last", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "frm_data[120]", "frm_data[121]", "frm_data[122]", "frm_data[123]", "frm_data[124]", "frm_data[125]", "frm_data[126]", "frm_data[127]"]
-reason = "bits 127:120 of a frame beat are ignored because the array merges the reference symbol there, no register takes write data above bit 13, and frm_last and ref_last repeat the beat counts that the dealer and the reference FIFO keep"
+names  = ["csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "frm_data[120]", "frm_data[121]", "frm_data[122]", "frm_data[123]", "frm_data[124]", "frm_data[125]", "frm_data[126]", "frm_data[127]"]
+reason = "bits 127:120 of a frame beat are ignored because the array merges the reference symbol there, and no register takes write data above bit 13"

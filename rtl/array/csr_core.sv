@@ -43,7 +43,9 @@ module csr_core #(
   input  logic [1:0]            sent_class,
   input  logic                  sent_replay,
   input  logic [8:0]            sent_errors,
-  input  logic [3:0]            sent_iterations
+  input  logic [3:0]            sent_iterations,
+  input  logic                  frame_last_error,
+  input  logic                  reference_last_error
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E42_4C44;
@@ -61,6 +63,8 @@ module csr_core #(
   localparam logic [15:0] ADDR_REPLAYS       = 16'h0038;
   localparam logic [15:0] ADDR_SYMBOL_ERRORS = 16'h003C;
   localparam logic [15:0] ADDR_ITERATIONS    = 16'h0040;
+  localparam logic [15:0] ADDR_FRAME_LAST    = 16'h0044;
+  localparam logic [15:0] ADDR_REF_LAST      = 16'h0048;
 
   localparam logic [4:0] TILE_MAX_ITER = 5'h10;
   localparam logic [4:0] TILE_COMMAND  = 5'h11;
@@ -163,6 +167,8 @@ module csr_core #(
 
   logic [3:0]          max_iterations;
   logic                refused;
+  logic                frame_misframed;
+  logic                reference_misframed;
   logic [15:0][10:0]   base;
   logic                all_idle;
   logic                config_open;
@@ -208,6 +214,8 @@ module csr_core #(
       capture_miscorrected <= 1'b1;
       max_iterations       <= 4'd8;
       refused              <= 1'b0;
+      frame_misframed      <= 1'b0;
+      reference_misframed  <= 1'b0;
     end else begin
       if (write_control) begin
         if (access_data[7:4] == max_iterations || config_open) begin
@@ -224,6 +232,20 @@ module csr_core #(
       end
       if (perform && access_write && access_address == ADDR_STATUS && access_data[1]) begin
         refused <= 1'b0;
+      end
+
+      // A framing error in the same cycle as the clearing write stays set
+      if (perform && access_write && access_address == ADDR_STATUS && access_data[2]) begin
+        frame_misframed <= 1'b0;
+      end
+      if (frame_last_error) begin
+        frame_misframed <= 1'b1;
+      end
+      if (perform && access_write && access_address == ADDR_STATUS && access_data[3]) begin
+        reference_misframed <= 1'b0;
+      end
+      if (reference_last_error) begin
+        reference_misframed <= 1'b1;
       end
     end
   end
@@ -295,6 +317,8 @@ module csr_core #(
   logic [31:0] replays;
   logic [31:0] symbol_errors;
   logic [31:0] iterations;
+  logic [31:0] frame_last_errors;
+  logic [31:0] reference_last_errors;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,6 +356,21 @@ module csr_core #(
     end
   end
 
+  // Beats whose last flag disagrees with the link's own beat count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_last_errors     <= '0;
+      reference_last_errors <= '0;
+    end else begin
+      if (frame_last_error) begin
+        frame_last_errors <= frame_last_errors + 32'd1;
+      end
+      if (reference_last_error) begin
+        reference_last_errors <= reference_last_errors + 32'd1;
+      end
+    end
+  end
+
   // ==========================================================================
   // Read data
   // ==========================================================================
@@ -347,7 +386,7 @@ module csr_core #(
         ADDR_ID:            read_value = ID_VALUE;
         ADDR_CONTROL:       read_value = {24'd0, max_iterations, 1'b0, capture_miscorrected,
                                           capture_failed, run_enable};
-        ADDR_STATUS:        read_value = {30'd0, refused, all_idle};
+        ADDR_STATUS:        read_value = {28'd0, reference_misframed, frame_misframed, refused, all_idle};
         ADDR_FRAMES:        read_value = frames;
         ADDR_RESULTS:       read_value = results;
         ADDR_CORRECT:       read_value = correct;
@@ -357,6 +396,8 @@ module csr_core #(
         ADDR_REPLAYS:       read_value = replays;
         ADDR_SYMBOL_ERRORS: read_value = symbol_errors;
         ADDR_ITERATIONS:    read_value = iterations;
+        ADDR_FRAME_LAST:    read_value = frame_last_errors;
+        ADDR_REF_LAST:      read_value = reference_last_errors;
         default:            read_value = '0;
       endcase
     end

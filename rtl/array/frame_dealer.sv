@@ -11,6 +11,7 @@ module frame_dealer #(
   // Frame link
   input  logic             frm_valid,
   input  logic [119:0]     frm_list,
+  input  logic             frm_last,
   output logic             frm_ready,
 
   // Reference symbols
@@ -40,7 +41,8 @@ module frame_dealer #(
 
   // Status
   output logic             frame_open,
-  output logic             frame_done
+  output logic             frame_done,
+  output logic             last_error
 );
 
   logic             streaming;
@@ -92,8 +94,10 @@ module frame_dealer #(
       last_tile       <= 3'(TILES - 1);
       sequence_number <= '0;
       frame_done      <= 1'b0;
+      last_error      <= 1'b0;
     end else begin
       frame_done <= take && beat_last;
+      last_error <= take && (frm_last != beat_last);
       beat       <= take ? beat_next : beat;
       beat_last  <= take ? beat_next == 8'd255 : beat_last;
       if (start) begin

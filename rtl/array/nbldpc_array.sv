@@ -9,18 +9,16 @@ module nbldpc_array (
   input  logic         reg_rst_n,
 
   // Frame and reference links. The beat counts mark the ends of a frame,
-  // so frm_last and ref_last are not used.
+  // and the last flags are only checked against them.
   input  logic         frm_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] frm_data,
-  input  logic         frm_last,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         frm_last,
   output logic         frm_ready,
   input  logic         ref_valid,
   input  logic [63:0]  ref_data,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         ref_last,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic         ref_ready,
 
   // Host link
@@ -107,6 +105,8 @@ module nbldpc_array (
 
   logic        frame_open;
   logic        frame_done;
+  logic        frame_last_error;
+  logic        reference_last_error;
   logic        sent_result;
   logic        sent_capture;
   logic [1:0]  sent_class;
@@ -188,7 +188,9 @@ module nbldpc_array (
     .sent_class           (sent_class),
     .sent_replay          (sent_replay),
     .sent_errors          (sent_errors),
-    .sent_iterations      (sent_iterations)
+    .sent_iterations      (sent_iterations),
+    .frame_last_error     (frame_last_error),
+    .reference_last_error (reference_last_error)
   );
 
   // ==========================================================================
@@ -206,10 +208,12 @@ module nbldpc_array (
     .run_enable   (run_enable),
     .ref_valid    (ref_valid),
     .ref_data     (ref_data),
+    .ref_last     (ref_last),
     .ref_ready    (ref_ready),
     .symbol_take  (symbol_take),
     .symbol_ready (symbol_ready),
-    .symbol       (symbol)
+    .symbol       (symbol),
+    .last_error   (reference_last_error)
   );
 
   frame_dealer #(
@@ -219,6 +223,7 @@ module nbldpc_array (
     .rst_n        (core_rst_sync_n),
     .frm_valid    (frm_valid),
     .frm_list     (frm_data[119:0]),
+    .frm_last     (frm_last),
     .frm_ready    (frm_ready),
     .symbol_ready (symbol_ready),
     .symbol       (symbol),
@@ -238,7 +243,8 @@ module nbldpc_array (
     .bus_tile     (bus_tile[0]),
     .bus_data     (bus_data[0]),
     .frame_open   (frame_open),
-    .frame_done   (frame_done)
+    .frame_done   (frame_done),
+    .last_error   (frame_last_error)
   );
 
   // ==========================================================================

@@ -11,12 +11,16 @@ module ref_packer (
   // Reference link
   input  logic        ref_valid,
   input  logic [63:0] ref_data,
+  input  logic        ref_last,
   output logic        ref_ready,
 
   // Symbols to the frame dealer
   input  logic        symbol_take,
   output logic        symbol_ready,
-  output logic [5:0]  symbol
+  output logic [5:0]  symbol,
+
+  // Framing check
+  output logic        last_error
 );
 
   localparam int BEATS = 24;
@@ -168,7 +172,9 @@ module ref_packer (
       ready_q        <= 1'b1;
       enable_q       <= 1'b0;
       symbol_ready_q <= 1'b0;
+      last_error     <= 1'b0;
     end else begin
+      last_error     <= write && (ref_last != (write_index == 5'(BEATS - 1)));
       enable_q       <= run_enable;
       full           <= full_next;
       write_index    <= write ? write_next : write_index;
