@@ -22,6 +22,13 @@ KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 MACRO_LIBS  := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_128x64.lib
 SS_LIBS      = $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*))
 
+# Installed tools, checked ahead of CI
+.PHONY: check-tools
+check-tools:
+	@for tool in $(GATESYN) $(PNR) $(POPPY) $(EQCHECK) $(OPENROAD); do \
+	    command -v $$tool >/dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done; echo "check-tools: synthesis, layout, simulation and equivalence tools found"
+
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
@@ -86,11 +93,11 @@ elaborate = python3 scripts/design_files.py designs/$(1).json > $(@D)/files.f &&
 	$(POPPY) sim --lint-only -f $(@D)/files.f -v $(KIT_CELL_MODELS) --top $(2) > $(@D)/lint.log 2>&1 || \
 	    { tail -30 $(@D)/lint.log; exit 1; }
 
-build/tile/lint/poppy: FORCE
+build/tile/lint/elaborated: FORCE
 	@mkdir -p $(@D)
 	$(call elaborate,tile,nbldpc_tile)
 
-build/array/lint/poppy: FORCE
+build/array/lint/elaborated: FORCE
 	@mkdir -p $(@D)
 	$(call elaborate,array,nbldpc_array)
 
