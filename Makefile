@@ -52,7 +52,7 @@ unit:
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LINT_FLAGS      := --lint-only --timing --timescale 1ns/1ps -Wno-MULTITOP -Wno-SPECIFYIGN -v $(KIT_CELL_MODELS)
 
-lint: build/tile/lint/poppy build/array/lint/poppy
+lint: build/tile/lint/elaborated build/array/lint/elaborated
 	python3 scripts/design_files.py designs/tile.json --check rtl/common rtl/tile
 	python3 scripts/design_files.py designs/array.json --check rtl/common rtl/tile rtl/array
 	$(VERILATOR) $(LINT_FLAGS) --top-module nbldpc_tile \
