@@ -23,9 +23,15 @@ GDS           Layout with the kit's cells as instances; the array's has the tile
 LEF           Abstract with pins, obstructions and the supply straps
 Liberty       SS, TT and FF timing views of the block's ports
 Netlist       The routed Verilog netlist, scan stitched
-SPEF          Parasitics of the routed database, one file for each corner
+SPEF          Parasitics of the routed database, one file for every corner
 SDC           The functional and scan-shift constraints of the level
 ============  ===================================================================
+
+The kit has a single set of interconnect values, one extraction rule file
+and one wire RC table, with no minimum or maximum RC corner. The sign-off
+timing of every corner is extracted with that one set, so one SPEF,
+``nbldpc_array.spef`` (``nbldpc_tile.spef`` for the tile), is handed over and
+serves SS, TT and FF alike. Only the cell corner differs between them.
 
 The SRAM macros have typical-only timing views in the kit, so every figure
 on a path through an SRAM is an estimate, and their power (4 mW per 256x128

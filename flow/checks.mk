@@ -114,10 +114,10 @@ targets: build/tile/place.odb build/array/place.odb $(TILE_ABSTRACT) build/tile/
 # Hand-off views
 # ============================================================================
 
-# GDS, netlist, SPEF for each corner, LEF, Liberty for each corner and the
-# constraints of each mode. The kit has one set of extraction rules, so the
-# SPEF of every corner is the same extraction. Each Liberty view is written
-# in a session with its corner alone, from constraints without input drivers.
+# GDS, netlist, one SPEF, LEF, Liberty for each corner and the constraints
+# of each mode. The kit has one set of extraction rules, so one SPEF serves
+# every corner. Each Liberty view is written in a session with its corner
+# alone, from constraints without input drivers.
 # $(call handoff_view,LEVEL,TOP,VIEW,CORNER,MODE,SETTINGS)
 handoff_view = $(call layout_session,scripts/handoff_views.tcl,$(CHECKS_DIR)/handoff/$(1)_$(3)_$(4)_$(5).log, \
 	$(6) TOP=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) DB=build/$(1)/final.odb SPEF=build/$(1)/final/$(2).spef \
@@ -126,8 +126,7 @@ handoff_view = $(call layout_session,scripts/handoff_views.tcl,$(CHECKS_DIR)/han
 
 # $(call handoff,LEVEL,TOP,SETTINGS)
 handoff = rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1) $(CHECKS_DIR)/handoff && \
-	cp build/$(1)/final/$(2).gds build/$(1)/final/$(2).v $(HANDOFF_DIR)/$(1)/ && \
-	for tag in SS TT FF; do cp build/$(1)/final/$(2).spef $(HANDOFF_DIR)/$(1)/$(2)_$$tag.spef; done && \
+	cp build/$(1)/final/$(2).gds build/$(1)/final/$(2).v build/$(1)/final/$(2).spef $(HANDOFF_DIR)/$(1)/ && \
 	$(call handoff_view,$(1),$(2),lef,slow,func,$(3)) && \
 	for corner in slow typical fast; do $(call handoff_view,$(1),$(2),lib,$${corner},func,$(3)); done && \
 	for mode in func shift; do $(call handoff_view,$(1),$(2),sdc,slow,$${mode},$(3)); done && \
