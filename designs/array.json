@@ -77,11 +77,11 @@
       "+test=ref_early",
       "+test=ref_trailing",
       "+test=core_reset",
-      "+test=ref_realign",
+      "+test=ref_realign,misframed",
       "+test=reg_reset",
       "+test=csr_core_reset",
       "+test=reg_abandon",
-      "+test=first_cycle",
+      "+test=first_cycle,unwritten_base",
       "+test=capture_replay",
       "+test=backpressure",
       "+test=trace"

@@ -306,8 +306,16 @@ Address  Name            Reset    Function
 0x11     COMMAND         .        Bit 0 release HOLD, bit 1 replay HOLD, bit 2 clear sticky status bits
 =======  ==============  =======  ==========================================================
 
-A coefficient of zero is not a valid code and its decode outcome is not
-specified. Writes to other addresses are ignored.
+Every BASE entry holds coefficient 0 and shift 0 after a reset. A
+coefficient of 0 multiplies every symbol on its edge by 0, so while every
+coefficient is 0 the V2C, C2V and APP lists hold no symbol but 0 and every
+check sum is 0. A frame decoded before any entry is written therefore stops
+after one iteration as converged, with every hard decision 0 and an empty
+unsatisfied-check mask. At the host its trailer counts each nonzero
+reference symbol as a symbol error and gives class 1, or class 0 for an
+all-zero reference, and the capture policy applies as usual. A matrix in
+which only some coefficients are 0 is not a code, and its decode outcome is
+not specified. Writes to other addresses are ignored.
 
 A release is taken when HOLD exists, its capture record has been sent in full,
 and no replay of it is queued or decoding. Otherwise it is refused and sets

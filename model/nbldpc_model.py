@@ -52,6 +52,13 @@ def gf_inv(a):
     return GF_EXP[(FIELD_SIZE - 1 - GF_LOG[a]) % (FIELD_SIZE - 1)]
 
 
+# Divisor of an edge as the tile's inverse table gives it. Zero has no
+# inverse and the table maps it to zero, which is a^62 at a = 0. An entry
+# left unwritten after reset has coefficient 0, so the decode needs it.
+def edge_inverse(a):
+    return 0 if a == 0 else gf_inv(a)
+
+
 # ----------------------------------------------------------------------------
 # Lists
 # ----------------------------------------------------------------------------
@@ -284,7 +291,7 @@ def decode(base, channel, max_iter, trace=False):
                 outputs = check_node(inputs)
 
                 # C2V lists back to the symbol domain
-                stored = [scale_list(outputs[b], gf_inv(coefs[b]))
+                stored = [scale_list(outputs[b], edge_inverse(coefs[b]))
                           for b in range(BLOCK_COLS)]
                 for b, v in enumerate(symbols):
                     c2v[layer][v] = stored[b]
@@ -293,7 +300,7 @@ def decode(base, channel, max_iter, trace=False):
                 if layer == 1:
                     for b, v in enumerate(symbols):
                         app[v] = scale_list(comb(inputs[b], outputs[b]),
-                                            gf_inv(coefs[b]))
+                                            edge_inverse(coefs[b]))
                         decisions[v] = app[v][0][0]
 
                 if trace:

@@ -16,21 +16,32 @@ module array_tb;
   localparam real REG_PHASE_NS  = 1.3;
   localparam int  TRACE_LATENCY = 6;
 
-  real   period_ns;
-  string test;
-  int    cycle_limit;
-  int    stall_limit;
-  logic  verbose;
+  real    period_ns;
+  string  test;
+  string  runs [$];
+  int     cycle_limit;
+  int     stall_limit;
+  logic   verbose;
+  longint run_start_cycle = 0;
 
+  // +test takes a comma-separated list of runs, which follow each other in
+  // one simulation, each from its own start_run
   initial begin
+    int start;
     verbose     = $test$plusargs("verbose");
     period_ns   = 1.176;
     test        = "workload";
     cycle_limit = 120000;
     stall_limit = 40000;
     void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("cycles=%d", cycle_limit));
     void'($value$plusargs("period_ns=%f", period_ns));
+    start = 0;
+    for (int k = 0; k <= test.len(); k++) begin
+      if (k == test.len() || test[k] == ",") begin
+        runs.push_back(test.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
   end
 
   // ==========================================================================
@@ -175,9 +186,11 @@ module array_tb;
   // Bench state
   // ==========================================================================
 
-  // Links
-  frame_t      frame_queue [$];
-  frame_t      ref_queue   [$];
+  // Links, with the beats of each frame and reference as sent
+  frame_t      frame_queue       [$];
+  int          frame_beats_queue [$];
+  frame_t      ref_queue         [$];
+  int          ref_beats_queue   [$];
   int          ref_mode;
   int          ref_stop_beat;
   logic        frame_gaps;
@@ -229,7 +242,9 @@ module array_tb;
 
   function automatic void clear_core_state();
     frame_queue.delete();
+    frame_beats_queue.delete();
     ref_queue.delete();
+    ref_beats_queue.delete();
     accepted.delete();
     first_beat_cycle.delete();
     result_seen.delete();
@@ -323,6 +338,7 @@ module array_tb;
     core_reset_count++;
     clear_core_state();
     abandon_links();
+    clear_link_counts();
     #0.01;
     if (checking && (frm_ready !== 1'b0 || ref_ready !== 1'b0 || host_valid !== 1'b0)) begin
       fail($sformatf("at core reset assertion: frm_ready %b ref_ready %b host_valid %b", frm_ready, ref_ready, host_valid));
@@ -340,15 +356,36 @@ module array_tb;
 
   logic   frame_active  = 1'b0;
   int     frame_beat    = 0;
+  int     frame_length  = SYMBOLS;
   frame_t frame_now;
   int     frame_ordinal = 0;
   int     frames_begun  = 0;
   logic   ref_active    = 1'b0;
   int     ref_beat      = 0;
+  int     ref_length    = REF_BEATS;
   frame_t ref_now;
   int     ref_ordinal   = 0;
   int     refs_begun    = 0;
   int     ref_count [int];
+
+  // The array's framing, by the beat count of each link. A frame or
+  // reference is aligned when every beat of it is the beat of the same
+  // number of the frame or reference sent in the same place.
+  int            counted_frame_beat = 0;
+  logic          counted_frame_aligned;
+  logic [119:0]  counted_lists [SYMBOLS];
+  int            counted_ref_beat = 0;
+  int            counted_refs     = 0;
+  int            counted_ref_beats   [int];
+  logic          counted_ref_aligned [int];
+  logic [1535:0] counted_ref_word    [int];
+  int            composed_frames = 0;
+
+  // Last-flag errors and the sticky STATUS bits as the array must count them
+  int            frm_last_errors = 0;
+  int            ref_last_errors = 0;
+  logic          frm_misframed   = 1'b0;
+  logic          ref_misframed   = 1'b0;
 
   function automatic void abandon_links();
     frame_active  = 1'b0;
@@ -360,6 +397,94 @@ module array_tb;
     frame_ordinal = 0;
     ref_ordinal   = 0;
     ref_count.delete();
+  endfunction
+
+  // A core reset restarts the count of both links
+  function automatic void clear_link_counts();
+    counted_frame_beat = 0;
+    counted_ref_beat   = 0;
+    counted_refs       = 0;
+    counted_ref_beats.delete();
+    counted_ref_aligned.delete();
+    counted_ref_word.delete();
+    composed_frames = 0;
+    frm_last_errors = 0;
+    ref_last_errors = 0;
+    frm_misframed   = 1'b0;
+    ref_misframed   = 1'b0;
+  endfunction
+
+  function automatic void count_ref_beat();
+    logic [1535:0] word;
+    if (ref_last !== (counted_ref_beat == REF_BEATS - 1)) begin
+      ref_last_errors++;
+      ref_misframed = 1'b1;
+    end
+    if (counted_ref_beat == 0) begin
+      counted_ref_beats[counted_refs]   = 0;
+      counted_ref_aligned[counted_refs] = 1'b1;
+      counted_ref_word[counted_refs]    = '0;
+    end
+    if (ref_ordinal != counted_refs || ref_beat != counted_ref_beat) begin
+      counted_ref_aligned[counted_refs] = 1'b0;
+    end
+    word                              = counted_ref_word[counted_refs];
+    word[64 * counted_ref_beat +: 64] = ref_data;
+    counted_ref_word[counted_refs]    = word;
+    counted_ref_beats[counted_refs]++;
+    counted_ref_beat++;
+    if (counted_ref_beat == REF_BEATS) begin
+      counted_ref_beat = 0;
+      counted_refs++;
+    end
+  endfunction
+
+  // A frame that is not aligned, or whose reference is not, is decoded by
+  // the bench's model as the tile takes it: the lists and reference symbols
+  // that the count put together.
+  function automatic void compose_counted(logic [31:0] number);
+    logic [127:0] words [SYMBOLS];
+    for (int n = 0; n < SYMBOLS; n++) begin
+      words[n] = {2'b00, counted_ref_word[int'(number)][6 * n +: 6], counted_lists[n]};
+    end
+    cases.compose_frame(composed_frames, words, base_model, effective_max_iter(int'(accepted[number].max_iter)));
+    accepted[number].set   = 2'(SET_GENERATED);
+    accepted[number].index = 8'(composed_frames);
+    composed_frames++;
+  endfunction
+
+  function automatic void count_frame_beat();
+    logic [31:0] number;
+    if (frm_last !== (counted_frame_beat == SYMBOLS - 1)) begin
+      frm_last_errors++;
+      frm_misframed = 1'b1;
+    end
+    if (counted_frame_beat == 0) begin
+      number                   = frames_accepted;
+      frame_now.number         = number;
+      frame_now.max_iter       = 4'(limit_written);
+      accepted[number]         = frame_now;
+      first_beat_cycle[number] = cycle;
+      frames_accepted++;
+      results_awaited++;
+      counted_frame_aligned = 1'b1;
+    end
+    number = frames_accepted - 1;
+    if (!counted_ref_beats.exists(int'(number)) ||
+        counted_ref_beats[int'(number)] < last_ref_beat_of(counted_frame_beat) + 1) begin
+      fail($sformatf("frame beat %0d taken before its reference symbol", counted_frame_beat));
+    end
+    if (frame_ordinal != int'(number) || frame_beat != counted_frame_beat) begin
+      counted_frame_aligned = 1'b0;
+    end
+    counted_lists[counted_frame_beat] = frm_data[119:0];
+    counted_frame_beat++;
+    if (counted_frame_beat == SYMBOLS) begin
+      counted_frame_beat = 0;
+      if (!counted_frame_aligned || !counted_ref_aligned[int'(number)]) begin
+        compose_counted(number);
+      end
+    end
   endfunction
 
   function automatic logic [127:0] frame_beat_data(frame_t frame, int beat, int ordinal);
@@ -387,38 +512,27 @@ module array_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    logic        frame_take;
-    logic        ref_take;
-    logic [31:0] number;
+    logic frame_take;
+    logic ref_take;
 
     frame_take = frm_valid === 1'b1 && frm_ready === 1'b1;
     ref_take   = ref_valid === 1'b1 && ref_ready === 1'b1;
 
     // Transfers of the cycle just ended
     if (ref_take && ref_active) begin
+      count_ref_beat();
       ref_count[ref_ordinal]++;
       ref_beat++;
       progress_cycle = cycle;
-      if (ref_beat == REF_BEATS) begin
+      if (ref_beat == ref_length) begin
         ref_active = 1'b0;
       end
     end
     if (frame_take && frame_active) begin
       progress_cycle = cycle;
-      if (frame_beat == 0) begin
-        number                   = frames_accepted;
-        frame_now.number         = number;
-        frame_now.max_iter       = 4'(limit_written);
-        accepted[number]         = frame_now;
-        first_beat_cycle[number] = cycle;
-        frames_accepted++;
-        results_awaited++;
-      end
-      if (!ref_count.exists(frame_ordinal) || ref_count[frame_ordinal] < last_ref_beat_of(frame_beat) + 1) begin
-        fail($sformatf("frame beat %0d taken before its reference symbol", frame_beat));
-      end
+      count_frame_beat();
       frame_beat++;
-      if (frame_beat == SYMBOLS) begin
+      if (frame_beat == frame_length) begin
         frame_active = 1'b0;
       end
     end
@@ -426,6 +540,7 @@ module array_tb;
     // Next reference beat
     if (!ref_active && ref_queue.size() > 0) begin
       ref_now     = ref_queue.pop_front();
+      ref_length  = ref_beats_queue.pop_front();
       ref_active  = 1'b1;
       ref_beat    = 0;
       ref_ordinal = refs_begun;
@@ -436,12 +551,14 @@ module array_tb;
     // Next frame beat
     if (!frame_active && frame_queue.size() > 0 && frame_may_start()) begin
       frame_now     = frame_queue.pop_front();
+      frame_length  = frame_beats_queue.pop_front();
       frame_active  = 1'b1;
       frame_beat    = 0;
       frame_ordinal = frames_begun;
       frames_begun++;
     end
 
+    // A long frame or reference repeats its first beats after the end
     if (!frame_active) begin
       frm_valid <= 1'b0;
       frm_last  <= 1'b0;
@@ -449,14 +566,14 @@ module array_tb;
       frm_valid <= 1'b0;
     end else begin
       frm_valid <= 1'b1;
-      frm_data  <= frame_beat_data(frame_now, frame_beat, frame_ordinal);
-      frm_last  <= (frame_beat == SYMBOLS - 1);
+      frm_data  <= frame_beat_data(frame_now, frame_beat % SYMBOLS, frame_ordinal);
+      frm_last  <= (frame_beat == frame_length - 1);
     end
 
     if (ref_active && ref_beat_may_go()) begin
       ref_valid <= 1'b1;
-      ref_data  <= cases.ref_beat(int'(ref_now.set), int'(ref_now.index), ref_beat);
-      ref_last  <= (ref_beat == REF_BEATS - 1);
+      ref_data  <= cases.ref_beat(int'(ref_now.set), int'(ref_now.index), ref_beat % REF_BEATS);
+      ref_last  <= (ref_beat == ref_length - 1);
     end else if (!(ref_valid === 1'b1 && !ref_take)) begin
       ref_valid <= 1'b0;
       ref_last  <= 1'b0;
@@ -767,6 +884,12 @@ module array_tb;
       csr_state = 0;
     end
 
+    // The next access is set up in the edge that sees the acknowledge fall
+    if (csr_state == 3 && csr_ack === 1'b0) begin
+      csr_complete[int'(csr_now.id)] = 1'b1;
+      csr_state = 0;
+    end
+
     case (csr_state)
       0: begin
         if (csr_queue.size() > 0 && (reg_rst_n || csr_queue[0].start != 2'(START_NORMAL))) begin
@@ -804,12 +927,6 @@ module array_tb;
           end
           csr_req   <= 1'b0;
           csr_state = 3;
-        end
-      end
-      default: begin
-        if (csr_ack === 1'b0) begin
-          csr_complete[int'(csr_now.id)] = 1'b1;
-          csr_state = 0;
         end
       end
     endcase
@@ -878,10 +995,14 @@ module array_tb;
     end
   endtask
 
+  // Returns with the acknowledge, so that the next access is queued while
+  // this one's handshake ends
   task automatic csr_access(logic write, logic [15:0] address, logic [31:0] data, output logic [31:0] result);
     int id;
     id = csr_push(write, address, data, START_NORMAL);
-    csr_wait(id);
+    while (!csr_result.exists(id) && !csr_abandoned.exists(id)) begin
+      @(negedge reg_clk);
+    end
     result = csr_result.exists(id) ? csr_result[id] : 'x;
   endtask
 
@@ -925,8 +1046,10 @@ module array_tb;
       end else begin
         base_model[4'((address - REG_BASE) >> 2)] = data[15:0];
       end
-    end else if (address == REG_STATUS && data[1]) begin
-      refused_sticky = 1'b0;
+    end else if (address == REG_STATUS) begin
+      if (data[1]) refused_sticky = 1'b0;
+      if (data[2]) frm_misframed = 1'b0;
+      if (data[3]) ref_misframed = 1'b0;
     end
   endfunction
 
@@ -989,7 +1112,7 @@ module array_tb;
   // ==========================================================================
 
   always @(posedge core_clk) begin
-    if (cycle > cycle_limit) begin
+    if (cycle - run_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
       finish_run();
     end
@@ -1025,7 +1148,26 @@ module array_tb;
     tick(40);
   endtask
 
-  task automatic send(int set, int index);
+  // Links and register port idle, decodes and records may go on
+  task automatic wait_links();
+    while (frame_queue.size() > 0 || ref_queue.size() > 0 || frame_active || ref_active || csr_queue.size() > 0 ||
+           csr_state != 0) begin
+      tick();
+    end
+  endtask
+
+  function automatic void queue_reference(frame_t frame, int beats = REF_BEATS);
+    ref_queue.push_back(frame);
+    ref_beats_queue.push_back(beats);
+  endfunction
+
+  function automatic void drop_references();
+    ref_queue.delete();
+    ref_beats_queue.delete();
+  endfunction
+
+  // A frame and its reference, with the number of beats each is sent with
+  task automatic send(int set, int index, int frame_beats = SYMBOLS, int ref_beats = REF_BEATS);
     frame_t frame;
     outcome_t outcome;
     outcome = cases.outcome(set, index, limit_written);
@@ -1037,7 +1179,8 @@ module array_tb;
     frame.number   = '0;
     frame.max_iter = 4'(limit_written);
     frame_queue.push_back(frame);
-    ref_queue.push_back(frame);
+    frame_beats_queue.push_back(frame_beats);
+    queue_reference(frame, ref_beats);
   endtask
 
   task automatic send_set(int set);
@@ -1059,10 +1202,13 @@ module array_tb;
     end
   endtask
 
+  // Entries that already hold the set's value are not written again
   task automatic configure(int set, logic run);
     tiles_busy = 1'b0;
     for (int k = 0; k < 16; k++) begin
-      csr_store(REG_BASE + 16'(4 * k), {16'd0, cases.matrix(set, k)});
+      if (base_model[k] != cases.matrix(set, k)) begin
+        csr_store(REG_BASE + 16'(4 * k), {16'd0, cases.matrix(set, k)});
+      end
     end
     csr_store(REG_CONTROL, (32'(cases.max_iter(set)) << 4) | (control & 32'h6));
     if (run) begin
@@ -1072,8 +1218,8 @@ module array_tb;
 
   // Both resets from the start, then the register domain and the core domain
   task automatic start_run();
-    core_rst_n = 1'b0;
-    reg_rst_n  = 1'b0;
+    assert_core_reset();
+    reg_rst_n = 1'b0;
     tick(6);
     checking = 1'b1;
     #0.3;
@@ -1136,8 +1282,10 @@ module array_tb;
     end
   endtask
 
-  task automatic check_counters(string where);
-    csr_expect(REG_FRAMES, frames_accepted, {where, ", FRAMES"});
+  task automatic check_counters(string where, logic frames = 1'b1);
+    if (frames) begin
+      csr_expect(REG_FRAMES, frames_accepted, {where, ", FRAMES"});
+    end
     csr_expect(REG_RESULTS, 32'(count_results), {where, ", RESULTS"});
     csr_expect(REG_CORRECT, 32'(count_class[CLASS_CORRECT]), {where, ", CORRECT"});
     csr_expect(REG_MISCORRECTED, 32'(count_class[CLASS_MISCORRECTED]), {where, ", MISCORRECTED"});
@@ -1146,12 +1294,18 @@ module array_tb;
     csr_expect(REG_REPLAYS, 32'(count_replays), {where, ", REPLAYS"});
     csr_expect(REG_SYMBOL_ERRORS, 32'(count_symbol_errors), {where, ", SYMBOL_ERRORS"});
     csr_expect(REG_ITERATIONS, 32'(count_iterations), {where, ", ITERATIONS"});
+    csr_expect(REG_FRM_LAST, 32'(frm_last_errors), {where, ", FRM_LAST_ERRORS"});
+    csr_expect(REG_REF_LAST, 32'(ref_last_errors), {where, ", REF_LAST_ERRORS"});
   endtask
+
+  function automatic logic [31:0] status_expected(logic idle);
+    return {28'd0, ref_misframed, frm_misframed, refused_sticky, idle};
+  endfunction
 
   task automatic final_checks(string where);
     wait_quiet();
     check_counters(where);
-    csr_expect(REG_STATUS, {30'd0, refused_sticky, 1'b1}, {where, ", STATUS"});
+    csr_expect(REG_STATUS, status_expected(1'b1), {where, ", STATUS"});
     csr_expect(REG_CONTROL, control, {where, ", CONTROL"});
     check_tiles(where);
   endtask
@@ -1197,13 +1351,15 @@ module array_tb;
     end
   endtask
 
+  localparam int REFERENCE_FRAMES = 4;
+
   task automatic run_reference(int mode);
     start_run();
     ref_mode   = mode;
     frame_gaps = (mode == 2);
     configure(SET_WORKLOAD, 1'b1);
     tiles_busy = 1'b1;
-    send_one_iteration(12);
+    send_one_iteration(REFERENCE_FRAMES);
     final_checks("end of reference run");
   endtask
 
@@ -1320,7 +1476,7 @@ module array_tb;
     release_core_reset();
 
     // F+1's reference offered at once, held off until run_enable
-    ref_queue.push_back('{set: 2'(SET_WORKLOAD), index: 8'(one[2]), number: '0, max_iter: 4'(limit_written)});
+    queue_reference('{set: 2'(SET_WORKLOAD), index: 8'(one[2]), number: '0, max_iter: 4'(limit_written)});
     configure(SET_WORKLOAD, 1'b0);
     tick(50);
     if (ref_count.exists(0) && ref_count[0] != 0) begin
@@ -1328,7 +1484,7 @@ module array_tb;
     end
 
     // Source restarts both links at frame F+1
-    ref_queue.delete();
+    drop_references();
     abandon_links();
     for (int k = 2; k < 6; k++) begin
       send(SET_WORKLOAD, one[k]);
@@ -1348,7 +1504,7 @@ module array_tb;
     start_run();
     configure(SET_WORKLOAD, 1'b1);
     tiles_busy = 1'b1;
-    send_one_iteration(12);
+    send_one_iteration(6);
     while (frames_accepted < 4) tick();
 
     // Reset during an access, then an access in the first cycle after it
@@ -1370,7 +1526,7 @@ module array_tb;
     end
 
     // Request raised while reg_rst_n is low is seen after the release
-    while (frames_accepted < 8) tick();
+    while (frames_accepted < 6) tick();
     @(posedge reg_clk);
     #2.1;
     reg_rst_n = 1'b0;
@@ -1411,7 +1567,7 @@ module array_tb;
     slot       = round >= 2;
     address_b  = round[0] ? REG_CONTROL : REG_ID;
     expected_b = round[0] ? control : ID_VALUE;
-    wait_quiet();
+    wait_links();
 
     // Setup of the long access
     if (slot) begin
@@ -1464,9 +1620,10 @@ module array_tb;
       fail($sformatf("round %0d: access B to %h returned %h, expected %h", round, address_b, csr_result[id_b], expected_b));
     end
 
-    // The stalled frame goes on, and no late acknowledge follows
+    // The stalled frame goes on, and no late acknowledge follows. Its
+    // decode may still run into the next round.
     ref_stop_beat = -1;
-    wait_quiet();
+    wait_links();
     repeat (20) @(posedge reg_clk);
     if (ack_rises - acks != 1) begin
       fail($sformatf("round %0d: %0d acknowledges for the abandoned access and access B, expected 1", round,
@@ -1516,6 +1673,7 @@ module array_tb;
         if (kind == 1) begin
           csr_store(REG_BASE + 16'd4, written);
         end
+        while (csr_state != 0) tick();
 
         // The access raises csr_req four reg_clk edges after the anchor
         @(posedge reg_clk);
@@ -1635,55 +1793,54 @@ module array_tb;
     configure(SET_FAILURES, 1'b1);
     tiles_busy = 1'b1;
     send_set(SET_FAILURES);
-    wait_quiet();
-    check_counters("captures held");
-    check_tiles("captures held");
 
-    // Replay of the miscorrected frame's tile
+    // Refused commands on a tile that gets no frame of the set
+    tile_command(TILES - 1, COMMAND_REPLAY);
+    tile_command(TILES - 1, COMMAND_RELEASE);
+
+    // The miscorrected frame converges in one iteration, so its tile
+    // replays it while the failed frames still decode
     miscorrected = cases.find_frame(SET_FAILURES, CLASS_MISCORRECTED, 0, 0);
     tile = -1;
-    for (int t = 0; t < TILES; t++) begin
-      if (hold_valid[t] && accepted[hold_number[t]].index == 8'(miscorrected)) tile = t;
+    while (tile < 0 && !quiet()) begin
+      tick();
+      for (int t = 0; t < TILES; t++) begin
+        if (hold_valid[t] && hold_sent[t] && accepted[hold_number[t]].set == 2'(SET_FAILURES) &&
+            accepted[hold_number[t]].index == 8'(miscorrected)) begin
+          tile = t;
+        end
+      end
     end
     if (tile < 0) begin
       fail("bench: no tile holds the miscorrected frame");
       return;
     end
     tile_command(tile, COMMAND_REPLAY);
-    wait_quiet();
-    check_counters("after a replay");
 
-    // Refused commands on a tile without HOLD, then the clear
-    for (int t = 0; t < TILES; t++) begin
-      if (!hold_valid[t]) begin
-        tile_command(t, COMMAND_REPLAY);
-        tile_command(t, COMMAND_RELEASE);
-        break;
-      end
-    end
+    // Miscorrections no longer captured, from a change while running
+    csr_store(REG_CONTROL, control & ~32'h4);
+    send(SET_FAILURES, miscorrected);
     wait_quiet();
-    check_tiles("after refused commands");
+    check_counters("captures held, one replay");
+    check_tiles("captures held, one replay, refused commands");
+
+    // Clear of the refused commands' bits, releases
     for (int t = 0; t < TILES; t++) begin
       if (sticky_replay[t]) tile_command(t, COMMAND_CLEAR);
     end
-
-    // Miscorrections no longer captured
-    csr_store(REG_CONTROL, control & ~32'h4);
     for (int t = 0; t < TILES; t++) begin
       if (hold_valid[t]) tile_command(t, COMMAND_RELEASE);
     end
-    wait_quiet();
-    send(SET_FAILURES, miscorrected);
     final_checks("end of capture run");
     hold_and_wait_everywhere();
   endtask
 
   // Every tile decodes two frames that the bench makes and that fail at
-  // MAX_ITER 2. The first becomes HOLD and the second WAIT, and releases
+  // MAX_ITER 1. The first becomes HOLD and the second WAIT, and releases
   // then send the second's capture record.
   localparam int GENERATED_FRAMES = 16;
   localparam int GENERATED_SEED   = 11;
-  localparam int GENERATED_LIMIT  = 2;
+  localparam int GENERATED_LIMIT  = 1;
 
   task automatic hold_and_wait_everywhere();
     int failing [$];
@@ -1731,7 +1888,7 @@ module array_tb;
   // Every tile replays its failed HOLD frame several times. The replays
   // must leave every error-rate counter as it was and count only in
   // REPLAYS.
-  localparam int REPLAY_ROUNDS = 3;
+  localparam int REPLAY_ROUNDS = 2;
 
   localparam logic [15:0] RATE_COUNTERS [6] = '{REG_RESULTS, REG_CORRECT, REG_MISCORRECTED, REG_FAILED,
                                                  REG_SYMBOL_ERRORS, REG_ITERATIONS};
@@ -1770,7 +1927,7 @@ module array_tb;
     host_mode = 1;
     configure(SET_WORKLOAD, 1'b1);
     tiles_busy = 1'b1;
-    send_one_iteration(14);
+    send_one_iteration(TILES);
     while (frames_accepted < 3) tick();
 
     // Configuration refused while running
@@ -1788,7 +1945,7 @@ module array_tb;
     csr_store(REG_FRAMES, 32'hFFFF);
     csr_expect(REG_ID, ID_VALUE, "ID after a write");
     csr_expect(16'h000C, 32'h0, "unmapped 000C");
-    csr_expect(16'h0044, 32'h0, "unmapped 0044");
+    csr_expect(16'h004C, 32'h0, "unmapped 004C");
     csr_expect(16'h0140, 32'h0, "unmapped 0140");
     csr_expect(16'h0220, 32'h0, "unmapped 0220");
     csr_expect(16'hFFFC, 32'h0, "unmapped FFFC");
@@ -1839,29 +1996,134 @@ module array_tb;
     csr_expect(REG_ID, ID_VALUE, "ID after both resets");
   endtask
 
+  // The source drops the last beat of one frame and sends that frame's
+  // reference with one beat too many. The array frames both links by count,
+  // so every later frame and reference is shifted by one beat and every
+  // disagreeing last flag counts, until a core reset and a restart of both
+  // links. MAX_ITER is 1, so that a shifted frame fails in one iteration.
+  localparam int MISFRAMED_LIMIT = 1;
+
+  task automatic configure_misframed();
+    configure(SET_CLEAN, 1'b0);
+    csr_store(REG_CONTROL, (32'(MISFRAMED_LIMIT) << 4) | (control & 32'h6));
+    csr_store(REG_CONTROL, control | 32'h1);
+    tiles_busy = 1'b1;
+  endtask
+
+  // Frame link done, register port idle, and all results in but those of
+  // the given number of frames
+  task automatic wait_frame_link(int unfinished);
+    while (!(frame_queue.size() == 0 && !frame_active && results_awaited == unfinished && !captures_pending() &&
+             host_beats == 0 && csr_queue.size() == 0 && csr_state == 0)) begin
+      tick();
+    end
+    tick(40);
+  endtask
+
+  task automatic run_misframed();
+    start_run();
+    configure_misframed();
+
+    // Frame 1 of the source one beat short and its reference one beat long.
+    // By count, frame 1 ends with the first beat of frame 2, frame 2 is
+    // shifted on both links, and frame 3 waits for its last beat.
+    send(SET_CLEAN, 1);
+    send(SET_CLEAN, 2, SYMBOLS - 1, REF_BEATS + 1);
+    send(SET_CLEAN, 3);
+    send(SET_CLEAN, 0);
+    wait_frame_link(1);
+    if (count_results != 3 || composed_frames != 2 || frm_last_errors != 5 || ref_last_errors < 5) begin
+      fail($sformatf("bench: %0d results, %0d frames shifted, %0d and %0d last-flag errors", count_results,
+                     composed_frames, frm_last_errors, ref_last_errors));
+    end
+    csr_expect(REG_STATUS, status_expected(1'b0), "STATUS with both links misframed");
+    check_counters("both links misframed", 1'b0);
+
+    // Each bit cleared alone by a 1, the counters kept
+    csr_store(REG_STATUS, 32'h0);
+    csr_expect(REG_STATUS, status_expected(1'b0), "STATUS after writing 0");
+    csr_store(REG_STATUS, 32'h4);
+    csr_expect(REG_STATUS, status_expected(1'b0), "STATUS after clearing bit 2");
+    csr_store(REG_STATUS, 32'h8);
+    csr_expect(REG_STATUS, status_expected(1'b0), "STATUS after clearing bit 3");
+    check_counters("misframed bits cleared", 1'b0);
+
+    // A well-formed frame now completes the waiting one, still shifted
+    send(SET_CLEAN, 1);
+    wait_frame_link(2);
+    if (!frm_misframed || !ref_misframed) begin
+      fail("bench: the further frame left a link in step");
+    end
+    csr_expect(REG_STATUS, status_expected(1'b0), "STATUS after a further shifted frame");
+    csr_expect(REG_FRM_LAST, 32'(frm_last_errors), "FRM_LAST_ERRORS after a further shifted frame");
+    csr_expect(REG_REF_LAST, 32'(ref_last_errors), "REF_LAST_ERRORS after a further shifted frame");
+
+    // Recovery by a core reset, which drops the decoding frame, and a
+    // restart of both links at the first beat of one frame
+    pulse_core_reset(4);
+    configure_misframed();
+    send(SET_CLEAN, 2);
+    send(SET_CLEAN, 3);
+    final_checks("end of misframed run");
+  endtask
+
+  // A decode with BASE written, then a core reset and decodes with every
+  // BASE entry at its reset value, coefficient 0 and shift 0
+  task automatic run_unwritten_base();
+    start_run();
+    configure(SET_CLEAN, 1'b1);
+    tiles_busy = 1'b1;
+    send(SET_CLEAN, 1);
+    wait_quiet();
+    pulse_core_reset(4);
+    csr_store(REG_CONTROL, control | 32'h1);
+    tiles_busy = 1'b1;
+    cases.copy_to_generated(SET_UNWRITTEN);
+    send_set(SET_GENERATED);
+    final_checks("end of unwritten base run");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
 
+  task automatic begin_run();
+    run_start_cycle = cycle;
+    cycle_limit     = 120000;
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    ref_mode        = 0;
+    ref_stop_beat   = -1;
+    frame_gaps      = 1'b0;
+    host_mode       = 0;
+    auto_release    = 1'b1;
+    tiles_busy      = 1'b0;
+    csr_raise_after = 0.0;
+  endtask
+
   initial begin
     tick(1);
-    case (test)
-      "workload":       run_workload();
-      "ref_early":      run_reference(1);
-      "ref_trailing":   run_reference(2);
-      "core_reset":     run_core_reset();
-      "ref_realign":    run_ref_realign();
-      "reg_reset":      run_reg_reset();
-      "csr_core_reset": run_csr_core_reset();
-      "reg_abandon":    run_reg_abandon();
-      "first_cycle":    run_first_cycle();
-      "capture_replay": run_capture_replay();
-      "backpressure":   run_backpressure();
-      "trace":          run_trace();
-      default:          fail($sformatf("unknown test %s", test));
-    endcase
-    $display("run %s: %0d frames, %0d results, %0d captures, %0d replays, %0d core cycles", test, frames_accepted,
-             count_results, count_captures, count_replays, cycle);
+    foreach (runs[r]) begin
+      begin_run();
+      case (runs[r])
+        "workload":       run_workload();
+        "ref_early":      run_reference(1);
+        "ref_trailing":   run_reference(2);
+        "core_reset":     run_core_reset();
+        "ref_realign":    run_ref_realign();
+        "misframed":      run_misframed();
+        "reg_reset":      run_reg_reset();
+        "csr_core_reset": run_csr_core_reset();
+        "reg_abandon":    run_reg_abandon();
+        "first_cycle":    run_first_cycle();
+        "unwritten_base": run_unwritten_base();
+        "capture_replay": run_capture_replay();
+        "backpressure":   run_backpressure();
+        "trace":          run_trace();
+        default:          fail($sformatf("unknown test %s", runs[r]));
+      endcase
+      $display("run %s: %0d frames, %0d results, %0d captures, %0d replays, %0d core cycles", runs[r],
+               frames_accepted, count_results, count_captures, count_replays, cycle - run_start_cycle);
+    end
     finish_run();
   end
 

@@ -36,6 +36,7 @@ package bench_pkg;
   localparam int SET_WORKLOAD  = 1;
   localparam int SET_FAILURES  = 2;
   localparam int SET_GENERATED = 3;
+  localparam int SET_UNWRITTEN = 4;
 
   // Tile registers
   localparam logic [7:0] TILE_BASE     = 8'h00;
@@ -70,6 +71,8 @@ package bench_pkg;
   localparam logic [15:0] REG_REPLAYS       = 16'h0038;
   localparam logic [15:0] REG_SYMBOL_ERRORS = 16'h003C;
   localparam logic [15:0] REG_ITERATIONS    = 16'h0040;
+  localparam logic [15:0] REG_FRM_LAST      = 16'h0044;
+  localparam logic [15:0] REG_REF_LAST      = 16'h0048;
   localparam logic [15:0] REG_BASE          = 16'h0100;
   localparam logic [15:0] REG_TILE_STATUS   = 16'h0200;
 

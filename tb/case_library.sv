@@ -8,9 +8,10 @@ module case_library ();
 
   import bench_pkg::*;
 
-  case_set #(.NAME("clean"))    clean_set    ();
-  case_set #(.NAME("workload")) workload_set ();
-  case_set #(.NAME("failures")) failures_set ();
+  case_set #(.NAME("clean"))     clean_set     ();
+  case_set #(.NAME("workload"))  workload_set  ();
+  case_set #(.NAME("failures"))  failures_set  ();
+  case_set #(.NAME("unwritten")) unwritten_set ();
 
   // ==========================================================================
   // Generated set
@@ -187,10 +188,51 @@ module case_library ();
     end
   endtask
 
+  // A frame of given buffer words, as a tile takes it, decoded with the
+  // given matrix. Each word holds the channel list and the reference symbol.
+  function automatic void compose_frame(int index, logic [127:0] words [SYMBOLS], logic [15:0] code [16], int max_iter);
+    decoder_model  model;
+    decode_t       outcome;
+    logic [1535:0] reference;
+    int            errors;
+
+    model = new();
+    for (int k = 0; k < 16; k++) generated_matrix[k] = code[k];
+    model.set_matrix(generated_matrix);
+    generated_max_iter = max_iter;
+    if (generated_count <= index) generated_count = index + 1;
+    for (int n = 0; n < SYMBOLS; n++) begin
+      generated_words[index * SYMBOLS + n] = words[n];
+      model.set_list(n, words[n][119:0]);
+      reference[6 * n +: 6] = words[n][125:120];
+    end
+    outcome = model.decode(max_iter);
+    errors  = symbol_errors(outcome.decisions, reference);
+    generated_decisions[index] = outcome.decisions;
+    generated_status[index]    = {48'd0, 2'(class_of(outcome.converged, errors)), 9'(errors), outcome.converged,
+                                  outcome.iterations, outcome.mask};
+  endfunction
+
+  // A set of files as the generated set, for a frame record whose set
+  // number has room for the first four sets only
+  function automatic void copy_to_generated(int set);
+    for (int k = 0; k < 16; k++) generated_matrix[k] = matrix(set, k);
+    generated_max_iter = max_iter(set);
+    generated_count    = count(set);
+    for (int f = 0; f < count(set); f++) begin
+      for (int n = 0; n < SYMBOLS; n++) begin
+        generated_words[f * SYMBOLS + n] = word(set, f, n);
+      end
+      generated_status[f]    = status(set, f);
+      generated_decisions[f] = decisions(set, f);
+    end
+  endfunction
+
   function automatic logic [127:0] word(int set, int index, int symbol);
     case (set)
       SET_CLEAN:     return clean_set.word(index, symbol);
       SET_WORKLOAD:  return workload_set.word(index, symbol);
+      SET_UNWRITTEN: return unwritten_set.word(index, symbol);
       SET_GENERATED: return generated_words[index * SYMBOLS + symbol];
       default:       return failures_set.word(index, symbol);
     endcase
@@ -200,6 +242,7 @@ module case_library ();
     case (set)
       SET_CLEAN:     return clean_set.ref_beat(index, beat);
       SET_WORKLOAD:  return workload_set.ref_beat(index, beat);
+      SET_UNWRITTEN: return unwritten_set.ref_beat(index, beat);
       SET_GENERATED: return reference_word(set, index)[64 * beat +: 64];
       default:       return failures_set.ref_beat(index, beat);
     endcase
@@ -209,6 +252,7 @@ module case_library ();
     case (set)
       SET_CLEAN:     return clean_set.status(index);
       SET_WORKLOAD:  return workload_set.status(index);
+      SET_UNWRITTEN: return unwritten_set.status(index);
       SET_GENERATED: return generated_status[index];
       default:       return failures_set.status(index);
     endcase
@@ -218,6 +262,7 @@ module case_library ();
     case (set)
       SET_CLEAN:     return clean_set.decisions(index);
       SET_WORKLOAD:  return workload_set.decisions(index);
+      SET_UNWRITTEN: return unwritten_set.decisions(index);
       SET_GENERATED: return generated_decisions[index];
       default:       return failures_set.decisions(index);
     endcase
@@ -228,6 +273,7 @@ module case_library ();
     case (set)
       SET_CLEAN:     return clean_set.reference_word(index);
       SET_WORKLOAD:  return workload_set.reference_word(index);
+      SET_UNWRITTEN: return unwritten_set.reference_word(index);
       SET_GENERATED: begin
         for (int n = 0; n < SYMBOLS; n++) begin
           result[6 * n +: 6] = generated_words[index * SYMBOLS + n][125:120];
@@ -242,6 +288,7 @@ module case_library ();
     case (set)
       SET_CLEAN:     return clean_set.matrix[entry];
       SET_WORKLOAD:  return workload_set.matrix[entry];
+      SET_UNWRITTEN: return unwritten_set.matrix[entry];
       SET_GENERATED: return generated_matrix[entry];
       default:       return failures_set.matrix[entry];
     endcase
@@ -251,6 +298,7 @@ module case_library ();
     case (set)
       SET_CLEAN:     return clean_set.count;
       SET_WORKLOAD:  return workload_set.count;
+      SET_UNWRITTEN: return unwritten_set.count;
       SET_GENERATED: return generated_count;
       default:       return failures_set.count;
     endcase
@@ -260,6 +308,7 @@ module case_library ();
     case (set)
       SET_CLEAN:     return clean_set.max_iter;
       SET_WORKLOAD:  return workload_set.max_iter;
+      SET_UNWRITTEN: return unwritten_set.max_iter;
       SET_GENERATED: return generated_max_iter;
       default:       return failures_set.max_iter;
     endcase

@@ -379,6 +379,23 @@ def failures_set(base, encoder):
     return cases
 
 
+def unwritten_set(encoder):
+    # decoded with the base matrix of a reset, every entry 0
+    rng = random.Random(505)
+    unwritten = model.BaseMatrix([[0] * BLOCK_COLS for _ in range(LAYERS)],
+                                 [[0] * BLOCK_COLS for _ in range(LAYERS)])
+    cases = FrameSet("unwritten", unwritten, DEFAULT_MAX)
+    cases.noise += [CLEAN_EBN0, WORKLOAD_EBN0, FAILURE_EBN0]
+    cases.add(clean_lists([0] * SYMBOLS, sigma_for(CLEAN_EBN0), rng), [0] * SYMBOLS, "all-zero codeword")
+    for ebn0 in cases.noise:
+        codeword = encoder.random_codeword(rng)
+        cases.add(channel_lists(codeword, sigma_for(ebn0), rng), codeword, f"codeword at {ebn0:.1f} dB")
+    for frame in cases.frames:
+        result = frame["result"]
+        assert result.iterations == 1 and result.converged and not any(result.decisions)
+    return cases
+
+
 # ----------------------------------------------------------------------------
 # Unit vectors
 # ----------------------------------------------------------------------------
@@ -524,11 +541,11 @@ count and the iterations decoded in all.
 
 {sets}
 
-All sets use one code. Its base matrix has s(0, b) = 0 and distinct s(1, b),
-with no shift difference repeated more than twice, so the code has no
-4-cycles. The coefficients are drawn again while any 8-cycle carries a
-codeword of weight 4. The codewords are encoded systematically, with the
-pivot columns of the reduced parity-check matrix as parity symbols.
+All sets but unwritten use one code. Its base matrix has s(0, b) = 0 and
+distinct s(1, b), with no shift difference repeated more than twice, so the
+code has no 4-cycles. The coefficients are drawn again while any 8-cycle
+carries a codeword of weight 4. The codewords are encoded systematically,
+with the pivot columns of the reduced parity-check matrix as parity symbols.
 
 Each bit of a symbol is sent as BPSK over AWGN. The LLR of candidate z is the
 sum of the bit LLR magnitudes over the bits in which z differs from the hard
@@ -636,7 +653,14 @@ def write_readme(sets, unit_counts, dropped):
         f"drawn at {FAILURE_EBN0:.1f} dB until one does not converge in "
         f"{FAILURE_MAX} iterations. The miscorrection adds a low-weight codeword "
         "to the transmitted one and draws clean lists around the sum, while the "
-        "reference stays the transmitted codeword.")
+        "reference stays the transmitted codeword. "
+        "The unwritten set is decoded with every base-matrix entry 0, as after a "
+        "reset with no BASE write. Its frames carry codewords of the code of the "
+        f"other sets: the all-zero codeword at {CLEAN_EBN0:.1f} dB and one random "
+        f"codeword at each of {CLEAN_EBN0:.1f}, {WORKLOAD_EBN0:.1f} and "
+        f"{FAILURE_EBN0:.1f} dB. Every frame stops after one iteration as converged "
+        "with every decision 0, so its symbol errors are the nonzero symbols of "
+        "its reference.")
     notes = "\n".join(wrap(notes))
     text = README.format(sets=sets_table(sets), scale=f"{LLR_SCALE:g}", notes=notes,
                          **{name.split(".")[0]: count for name, count in unit_counts.items()})
@@ -661,7 +685,8 @@ def wrap(text, width=78):
 
 def main():
     base, encoder = make_base(CODE_SEED)
-    sets = [clean_set(base, encoder), workload_set(base, encoder), failures_set(base, encoder)]
+    sets = [clean_set(base, encoder), workload_set(base, encoder), failures_set(base, encoder),
+            unwritten_set(encoder)]
     for cases in sets:
         cases.write()
         print(f"{cases.name:10s} frames {len(cases.frames):3d}  iterations "

@@ -148,5 +148,34 @@ class Code(unittest.TestCase):
         self.assertEqual(model.decode(self.base, lists, 0).iterations, 1)
 
 
+class UnwrittenMatrix(unittest.TestCase):
+
+    def test_edge_inverse(self):
+        for a in range(64):
+            power = 1
+            for _ in range(62):
+                power = model.gf_mul(power, a)
+            self.assertEqual(model.edge_inverse(a), power)
+            if a:
+                self.assertEqual(model.gf_mul(a, model.edge_inverse(a)), 1)
+        self.assertEqual(model.edge_inverse(0), 0)
+
+    def test_every_decision_zero_after_one_iteration(self):
+        _, encoder = gen_cases.make_base(gen_cases.CODE_SEED)
+        zero = model.BaseMatrix.from_words([0] * 16)
+        rng = random.Random(19)
+        for ebn0 in (8.0, 4.4, 2.0):
+            codeword = encoder.random_codeword(rng)
+            lists = gen_cases.channel_lists(codeword, gen_cases.sigma_for(ebn0), rng)
+            result = model.decode(zero, lists, 8, trace=True)
+            self.assertEqual(result.iterations, 1)
+            self.assertTrue(result.converged)
+            self.assertEqual(result.mask, 0)
+            self.assertEqual(result.decisions, [0] * 256)
+            for record in result.trace:
+                for entries in record.c2v + record.stored:
+                    self.assertEqual(entries, make((0, 0)))
+
+
 if __name__ == "__main__":
     unittest.main()
