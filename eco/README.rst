@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. README.rst : kit update script and the updated kit copy
+.. README.rst : kit update, updated kit copy and ECO stages
 .. ===========================================================================
 
 ==========
@@ -132,3 +132,87 @@ The macros keep their own ``[[macro]]`` views.
 name and kind, the cells removed and left in each Liberty and LEF file, the
 factor of each layer, the ``set_wire_rc`` factors with their layer shares,
 and the number of extraction tables scaled on each layer.
+
+6 ECO stages
+============
+
+Each level is closed again on the updated copy by a script of its own,
+``eco/tile_eco.tcl`` and ``eco/array_eco.tcl``, which starts from the frozen
+routed database (``build/tile/final.odb``, ``build/array/final.odb``). The
+frozen RTL, constraints and layout scripts are not changed, so make still
+rebuilds the frozen databases from them. The stages are run by make::
+
+    make kit-update
+    make tile-kit-eco tile-kit-eco-views
+    make array-kit-eco
+    make check-banned-eco slvt-share-eco
+
+A stage runs in one router session with the copy as ``PLATFORM_DIR``, in
+this order:
+
+1. The frozen database is read with the copy's views, and its wires are
+   extracted with the copy's rules.
+2. Banned cells are counted by a query of the database against
+   ``flow/banned_cells.txt``, and timing, slew and load are reported with the
+   worst paths and the failing setup ends by class.
+3. Each class that fails is repaired at its cause, with the platform's
+   ``DONT_USE_CELLS`` barred as well. A banned cell becomes the LVT cell of
+   the same function, of the same drive where that is allowed. Slew and load
+   are repaired at the drivers, setup by sizes and buffers without
+   rebuilding logic or removing buffers, and hold is kept at least at the
+   frozen figure, with ``scan_en`` free as in the flow.
+4. New and resized cells are legalized while every other cell is locked,
+   and only the nets on changed or moved cells are routed again. Fill is
+   placed again, and the database, DEF, netlist and SPEF are written.
+5. The stage reports the counts and timing again and stops with an error on
+   a banned cell, a failing end, or hold under the frozen figure.
+
+Timing before and after the change is also taken in one session for each
+mode and corner (``eco/eco_timing.tcl``), and the figures are collected in
+``timing.rpt``. These figures decide, because with both corners loaded the
+port budgets count from another mean clock arrival (14 ps earlier at the
+array's reference inputs). The rule fails on any negative slack, slew or
+load after the change.
+
+The array's stage and timing take the tile ECO's views. The tile's LEF is
+the frozen one, copied once a LEF written from the tile ECO database shows
+the same outline and pins (``scripts/lef_pins.py``). Each corner's Liberty
+view is written again from the tile ECO in a session of its own.
+
+The files of a stage are listed in the table below, for the tile in
+``build/tile_eco/`` and for the array in ``build/array_eco/``.
+
+===============================  ============================================
+File                             Contents
+===============================  ============================================
+``eco.rpt``                      Banned count, figures, classes and paths,
+                                 before and after
+``eco.changes``                  Cells added, resized, removed and moved, by
+                                 kind
+``before.spef``                  Frozen wires, extracted with the copy's rules
+``final.odb``                    ECO database
+``final/``                       ECO DEF, netlist, SPEF and GDS
+``timing.rpt``                   Setup, hold, slew and load for each state,
+                                 mode and corner
+``abstract/`` (tile)             Frozen LEF and the ECO's Liberty views
+===============================  ============================================
+
+7 Sign-off of the ECO
+=====================
+
+``signoff/tile_eco.toml`` and ``signoff/array_eco.toml`` include the locked
+limits of their level, take the corners and platform files of section 4,
+and compare the ECO layout with the frozen DEF under ``[frozen]``. The
+layout under test is the ``layout`` entry of ``[vars]``, so the same
+configuration times the frozen layout on the updated kit::
+
+    signoff run signoff/tile_eco.toml --only timing -D layout=build/tile/final/nbldpc_tile
+
+The ECO's own targets are checked by ``make check-banned-eco`` (no banned
+cell in either ECO netlist) and ``make slvt-share-eco`` (the SLVT share of
+each ECO netlist within the specification's limit).
+
+Where the ECO changes no cell, its DEF is the frozen DEF byte for byte, and
+sign-off's ``frozen`` check stops with "frozen.start is the final layout
+itself". ``make check-eco-unchanged`` then shows that both ECO DEFs equal
+the frozen ones, which holds every item that ``[frozen]`` keeps.

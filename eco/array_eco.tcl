@@ -1,0 +1,186 @@
+# ============================================================================
+# array_eco.tcl : array re-closure on the updated kit, frozen database
+# ============================================================================
+
+set eco_dir   [file dirname [file normalize [info script]]]
+set flow_root [file normalize [file join $eco_dir .. flow]]
+source $flow_root/common/procs.tcl
+source $flow_root/common/platform.tcl
+source $flow_root/common/geometry.tcl
+source $flow_root/array/fences.tcl
+source $eco_dir/eco_procs.tcl
+run_hook session
+
+# Frozen routed array, its tree built, with the tile ECO's views
+set ::clock_tree_built 1
+read_db $::env(FROZEN_DB)
+read_sdc $::env(SDC)
+run_hook constraints
+set_propagated_clock [all_clocks]
+
+# Repairs keep a fifth of the cells' 320 ps slew limit in hand, as in the
+# flow
+set_max_transition 256 [current_design]
+
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set report [open [stage_path eco rpt] w]
+set changes [open [stage_path eco changes] w]
+
+# ----------------------------------------------------------------------------
+# Cells of the updated kit
+# ----------------------------------------------------------------------------
+
+# The copy no longer holds the banned cells, and repair also keeps to the
+# platform's own list of cells that are not to be added
+set dont_use [platform_dont_use $platform_dir]
+set_dont_use $dont_use
+
+set banned [read_cell_list $flow_root/banned_cells.txt]
+puts $report "# Frozen array on the updated kit"
+count_banned $banned $report
+
+# ----------------------------------------------------------------------------
+# Timing before the change
+# ----------------------------------------------------------------------------
+
+extract_updated $platform_dir [stage_path before spef]
+set before [report_figures before $report]
+report_setup_classes 0 $report
+with_output_to_variable paths {
+  report_checks -path_delay max -corner slow -group_path_count 10 -format end
+  report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -corner slow -violators
+}
+puts $report $paths
+flush $report
+
+# ----------------------------------------------------------------------------
+# Repair by class
+# ----------------------------------------------------------------------------
+
+set frozen_masters   [cell_masters]
+set frozen_locations [cell_locations]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-M7 0.25
+remove_fillers
+global_route -start_incremental
+
+# Banned cells first, so that the repairs below time the cells that stay
+set swapped [swap_banned $banned $dont_use]
+puts "eco: $swapped banned cells swapped to LVT"
+
+# Slew and load that the heavier wires break are mended at their drivers
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  repair_design -cap_margin 20
+}
+
+# Setup by sizes and buffers on the failing paths. Logic is not rebuilt
+# and no buffer of the frozen netlist is taken out, so that the netlist
+# keeps to the frozen logic.
+if {[worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+}
+
+# Hold stays at least where the frozen array had it, up to the flow's own
+# 10 ps margin. Only the ends that the repairs above pushed under that
+# floor get delay, with scan_en free so that the shift paths are held as in
+# the flow.
+set hold_floor [expr {min(max([dict get $before hold], 0.0), 10.0)}]
+if {[worst_slack -min -corner fast] < $hold_floor} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_floor
+  set_case_analysis 0 [get_ports scan_en]
+}
+fence_new_cells
+
+# ----------------------------------------------------------------------------
+# Placement and routing of the changed cells
+# ----------------------------------------------------------------------------
+
+puts $changes "# Array ECO on the updated kit"
+lassign [log_changes $frozen_masters $changes] added resized removed
+set changed [lsort [concat $added $resized]]
+set restored [restore_locations $frozen_locations]
+puts "eco: $restored kept cells back on their frozen sites"
+
+# New cells, and resized ones whose outline changed, are wired again. A
+# cell swapped to another flavour keeps its wires, but the incremental
+# global route may drop those of its nets, so the detailed route runs
+# after any change.
+set rewired $added
+set masters [cell_masters]
+foreach name $resized {
+  if {![same_layout [dict get $frozen_masters $name] [dict get $masters $name]]} {
+    lappend rewired $name
+  }
+}
+
+if {[llength $changed] || [llength $removed]} {
+  place_changed $changed
+  if {[check_fences]} {
+    error "eco: cells outside their fences"
+  }
+  set moved [moved_cells $frozen_locations]
+  puts $changes [format "%-28s %d" cells_moved [llength $moved]]
+  foreach name $moved {
+    puts $changes "  $name"
+  }
+  set nets [unroute_cells [concat $rewired $moved]]
+  puts "eco: $nets nets routed again"
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc [stage_path eco drc.rpt] -droute_end_iter 64
+} else {
+  global_route -end_incremental
+  close [open [stage_path eco drc.rpt] w]
+}
+
+# ----------------------------------------------------------------------------
+# Fill and final database
+# ----------------------------------------------------------------------------
+
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# Extraction drops the router's patches, so the layout is written first
+write_db [stage_path final odb]
+write_def $out_dir/nbldpc_array.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/nbldpc_array.v
+
+# ----------------------------------------------------------------------------
+# Timing after the change
+# ----------------------------------------------------------------------------
+
+# The tiles' own wires are in their timing views
+extract_updated $platform_dir $out_dir/nbldpc_array.spef
+puts $report "\n# ECO array on the updated kit"
+set banned_after [count_banned $banned $report]
+set after [report_figures after $report]
+with_output_to_variable paths {
+  report_checks -path_delay max -corner slow -group_path_count 10 -format end
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end
+}
+puts $report $paths
+close $report
+close $changes
+
+# The stage fails on a banned cell, a miss, or hold under its floor. The
+# floor allows 0.5 ps for the wires that the router lays again.
+set faults {}
+if {$banned_after} {
+  lappend faults "$banned_after banned cells"
+}
+if {[dict get $after setup] < 0 || [dict get $after slew_failing] || [dict get $after cap_failing]} {
+  lappend faults "setup, slew or load still failing"
+}
+if {[dict get $after hold] < 0 || [dict get $after hold] < $hold_floor - 0.5} {
+  lappend faults [format "hold %.1f ps under the floor of %.1f ps" [dict get $after hold] $hold_floor]
+}
+if {[llength $faults]} {
+  error "eco: [join $faults {; }]"
+}
