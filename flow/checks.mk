@@ -4,15 +4,41 @@
 
 include tools/checks.mk
 
-CHECKS_DIR  := build/checks
-HANDOFF_DIR := build/handoff
-
 # Specification targets that the sign-off command does not measure
 SKEW_LIMIT_PS  := 100
 SLVT_LIMIT_PCT := 35
 
-TILE_FINAL  := build/tile/final/nbldpc_tile
-ARRAY_FINAL := build/array/final/nbldpc_array
+# ============================================================================
+# Database sets
+# ============================================================================
+
+# The frozen databases on the installed kit, or with SET=eco the ECO
+# databases on the updated kit copy. Each set has its own results folders.
+SET ?= frozen
+
+ifeq ($(SET),eco)
+TILE_BUILD     := build/tile_eco
+ARRAY_BUILD    := build/array_eco
+CHECKS_DIR     := build/checks_eco
+CHECK_PLATFORM := $(KIT_UPDATE_DIR)
+else
+TILE_BUILD     := build/tile
+ARRAY_BUILD    := build/array
+CHECKS_DIR     := build/checks
+CHECK_PLATFORM := $(PLATFORM_DIR)
+endif
+
+HANDOFF_DIR := build/handoff/$(SET)
+TILE_DB     := $(TILE_BUILD)/final.odb
+ARRAY_DB    := $(ARRAY_BUILD)/final.odb
+TILE_FINAL  := $(TILE_BUILD)/final/nbldpc_tile
+ARRAY_FINAL := $(ARRAY_BUILD)/final/nbldpc_array
+TILE_VIEWS  := $(TILE_BUILD)/abstract
+
+# The array's sessions take the tile's views of the same set
+CHECK_ARRAY_SETTINGS = NETLIST=$(ARRAY_NETLIST) SDC=$(ARRAY_SDC) BLOCK_LEFS=$(TILE_VIEWS)/nbldpc_tile.lef \
+	BLOCK_LIBS_SS=$(TILE_VIEWS)/nbldpc_tile_SS.lib BLOCK_LIBS_TT=$(TILE_VIEWS)/nbldpc_tile_TT.lib \
+	BLOCK_LIBS_FF=$(TILE_VIEWS)/nbldpc_tile_FF.lib
 
 .PHONY: scan-shift scan-shift-tile scan-shift-array four-state four-state-tile four-state-array \
 	flat-timing targets handoff handoff-tile handoff-array signoff
@@ -37,10 +63,10 @@ scan_shift = rm -rf $(CHECKS_DIR)/scan/$(1) && mkdir -p $(CHECKS_DIR)/scan/$(1) 
 
 scan-shift: scan-shift-tile scan-shift-array
 
-scan-shift-tile: build/tile/final.odb
+scan-shift-tile: $(TILE_DB)
 	$(call scan_shift,tile,nbldpc_tile,$(SCAN_TILE_NETLISTS),core_clk)
 
-scan-shift-array: build/tile/final.odb build/array/final.odb
+scan-shift-array: $(TILE_DB) $(ARRAY_DB)
 	$(call scan_shift,array,nbldpc_array,$(SCAN_ARRAY_NETLISTS),core_clk reg_clk)
 
 # ============================================================================
@@ -76,13 +102,14 @@ FLAT_MODES  := func shift
 FLAT_RUNS   := $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_SS.txt $(FLAT_DIR)/$(mode)_FF.txt)
 FLAT_INPUTS  = $(TILE_FINAL).v $(TILE_FINAL).spef $(ARRAY_FINAL).v $(ARRAY_FINAL).spef
 
-$(FLAT_DIR)/inputs.sha256: build/tile/final.odb build/array/final.odb FORCE
+$(FLAT_DIR)/inputs.sha256: $(TILE_DB) $(ARRAY_DB) FORCE
 	@python3 scripts/stamp.py $@ $(FLAT_INPUTS) $(wildcard constraints/array_*) scripts/flat_timing.tcl \
-	    flow/common/platform.tcl flow/common/procs.tcl --word "$(PNR_VERSION)" --word "skew $(SKEW_LIMIT_PS)"
+	    flow/common/platform.tcl flow/common/procs.tcl --word "$(PNR_VERSION)" --word "skew $(SKEW_LIMIT_PS)" \
+	    --word "$(CHECK_PLATFORM)"
 
 $(FLAT_DIR)/%.txt: $(FLAT_DIR)/inputs.sha256
 	$(call layout_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log, \
-	    MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(if $(filter SS,$(word 2,$(subst _, ,$*))),slow,fast) \
+	    PLATFORM_DIR=$(CHECK_PLATFORM) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(if $(filter SS,$(word 2,$(subst _, ,$*))),slow,fast) \
 	    SDC=constraints/array_$(word 1,$(subst _, ,$*)).sdc OUT_DIR=$(FLAT_DIR) \
 	    FLAT_TOP=nbldpc_array FLAT_NETLISTS="$(TILE_FINAL).v $(ARRAY_FINAL).v" FLAT_SPEF=$(ARRAY_FINAL).spef \
 	    BLOCK_SPEFS=nbldpc_tile=$(TILE_FINAL).spef SKEW_CLOCK=core_clk SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)) || \
@@ -101,12 +128,14 @@ flat-timing: $(FLAT_RUNS)
 # Targets outside the sign-off command
 # ============================================================================
 
+# Utilization and floorplan figures are those of the frozen placement, which
+# the ECO keeps
 TARGETS_COMMAND = python3 scripts/targets.py --tile-def build/tile/place.def --array-def build/array/place.def \
-	--tile-lef build/tile/abstract/nbldpc_tile.lef --netlist tile $(TILE_FINAL).v --netlist array $(ARRAY_FINAL).v \
+	--tile-lef $(TILE_VIEWS)/nbldpc_tile.lef --netlist tile $(TILE_FINAL).v --netlist array $(ARRAY_FINAL).v \
 	--slvt-limit $(SLVT_LIMIT_PCT) --flat-timing $(FLAT_DIR) --flat-runs $(notdir $(FLAT_RUNS)) \
 	--skew-limit $(SKEW_LIMIT_PS) --out $(CHECKS_DIR)/targets.txt
 
-targets: build/tile/place.odb build/array/place.odb $(TILE_ABSTRACT) build/tile/final.odb build/array/final.odb \
+targets: build/tile/place.odb build/array/place.odb $(TILE_VIEWS)/nbldpc_tile.lef $(TILE_DB) $(ARRAY_DB) \
 		$(FLAT_RUNS)
 	$(TARGETS_COMMAND)
 
@@ -118,59 +147,75 @@ targets: build/tile/place.odb build/array/place.odb $(TILE_ABSTRACT) build/tile/
 # of each mode. The kit has one set of extraction rules, so one SPEF serves
 # every corner. Each Liberty view is written in a session with its corner
 # alone, from constraints without input drivers.
-# $(call handoff_view,LEVEL,TOP,VIEW,CORNER,MODE,SETTINGS)
+# $(call handoff_view,LEVEL,TOP,VIEW,CORNER,MODE,SETTINGS,BUILD)
 handoff_view = $(call layout_session,scripts/handoff_views.tcl,$(CHECKS_DIR)/handoff/$(1)_$(3)_$(4)_$(5).log, \
-	$(6) TOP=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) DB=build/$(1)/final.odb SPEF=build/$(1)/final/$(2).spef \
-	SDC=constraints/$(1)_$(5).sdc MODE=$(5) VIEW=$(3) CORNERS=$(4)) || \
+	$(6) PLATFORM_DIR=$(CHECK_PLATFORM) TOP=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) DB=$(7)/final.odb \
+	SPEF=$(7)/final/$(2).spef SDC=constraints/$(1)_$(5).sdc MODE=$(5) VIEW=$(3) CORNERS=$(4)) || \
 	{ tail -20 $(CHECKS_DIR)/handoff/$(1)_$(3)_$(4)_$(5).log; exit 1; }
 
-# $(call handoff,LEVEL,TOP,SETTINGS)
+# $(call handoff,LEVEL,TOP,SETTINGS,BUILD)
 handoff = rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1) $(CHECKS_DIR)/handoff && \
-	cp build/$(1)/final/$(2).gds build/$(1)/final/$(2).v build/$(1)/final/$(2).spef $(HANDOFF_DIR)/$(1)/ && \
-	$(call handoff_view,$(1),$(2),lef,slow,func,$(3)) && \
-	for corner in slow typical fast; do $(call handoff_view,$(1),$(2),lib,$${corner},func,$(3)); done && \
-	for mode in func shift; do $(call handoff_view,$(1),$(2),sdc,slow,$${mode},$(3)); done && \
+	cp $(4)/final/$(2).gds $(4)/final/$(2).v $(4)/final/$(2).spef $(HANDOFF_DIR)/$(1)/ && \
+	$(call handoff_view,$(1),$(2),lef,slow,func,$(3),$(4)) && \
+	for corner in slow typical fast; do $(call handoff_view,$(1),$(2),lib,$${corner},func,$(3),$(4)); done && \
+	for mode in func shift; do $(call handoff_view,$(1),$(2),sdc,slow,$${mode},$(3),$(4)); done && \
 	cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS && ls -l
 
 handoff: handoff-tile handoff-array
 
-handoff-tile: build/tile/final/nbldpc_tile.gds
-	$(call handoff,tile,nbldpc_tile,$(TILE_SETTINGS))
+handoff-tile: $(TILE_FINAL).gds
+	$(call handoff,tile,nbldpc_tile,$(TILE_SETTINGS),$(TILE_BUILD))
 
-handoff-array: build/array/final/nbldpc_array.gds
-	$(call handoff,array,nbldpc_array,$(ARRAY_SETTINGS))
+handoff-array: $(ARRAY_FINAL).gds
+	$(call handoff,array,nbldpc_array,$(CHECK_ARRAY_SETTINGS),$(ARRAY_BUILD))
 
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
 
-# Every level from its RTL through GDS, then the sign-off command on each
-# level and the own checks. Each step runs even after an earlier one has
-# failed, so that one run lists all that is open, and the steps that failed
-# are collected in SIGNOFF_FAILED. Each step stands on a line of its own, so
-# that make -n runs only the nested makes, and those as dry runs too. Too
+# Every level from its RTL through GDS, frozen and ECO, then the sign-off
+# command on each configuration and the own checks of both sets. Each step
+# runs even after an earlier one has failed, so that one run lists all that
+# is open, and the steps that failed are collected in SIGNOFF_FAILED. Too
 # long for CI.
-SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
+SIGNOFF_FAILED := build/signoff.failed
+SIGNOFF_LOGS   := build/signoff_logs
 
-# A whole run of one level. OPEN exits 0 like PASS, so the verdict line is
-# read, and anything but SIGNOFF PASS is listed as failed.
-# $(call signoff_level,LEVEL)
+# A whole run of one configuration. OPEN exits 0 like PASS, so the verdict
+# line is read, and anything but SIGNOFF PASS is listed as failed.
+# $(call signoff_level,NAME)
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) \
-	    > $(CHECKS_DIR)/signoff_$(1).log 2>&1; tail -3 $(CHECKS_DIR)/signoff_$(1).log; \
-	grep -q "^SIGNOFF PASS" $(CHECKS_DIR)/signoff_$(1).log || \
-	    echo "$(1) sign-off: $$(grep "^SIGNOFF" $(CHECKS_DIR)/signoff_$(1).log | tail -1)" >> $(SIGNOFF_FAILED)
+	    > $(SIGNOFF_LOGS)/signoff_$(1).log 2>&1; tail -3 $(SIGNOFF_LOGS)/signoff_$(1).log; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$(1).log || \
+	    echo "$(1) sign-off: $$(grep "^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$(1).log | tail -1)" >> $(SIGNOFF_FAILED)
 
+# Own checks of one set, logged apart
+# $(call own_checks,SET)
+own_checks = { $(MAKE) SET=$(1) scan-shift || echo "$(1) scan shift" >> $(SIGNOFF_FAILED); \
+	$(MAKE) SET=$(1) flat-timing || echo "$(1) flat timing" >> $(SIGNOFF_FAILED); \
+	$(MAKE) SET=$(1) targets || echo "$(1) targets" >> $(SIGNOFF_FAILED); \
+	$(MAKE) SET=$(1) handoff || echo "$(1) hand-off views" >> $(SIGNOFF_FAILED); } \
+	> $(SIGNOFF_LOGS)/own_$(1).log 2>&1
+
+# The frozen and the ECO configuration of a level run side by side, the
+# tiles first, since each array run reads its tile's power from the tile's
+# report. The own checks run beside the arrays. SIGNOFF_CORES is the share
+# of each run.
 signoff:
 	@if [ "$$CI" = "true" ]; then echo "signoff: the full sign-off does not run in CI"; exit 1; fi
-	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) tile-gds tile-views || echo "tile build" >> $(SIGNOFF_FAILED)
-	$(MAKE) array-gds || echo "array build" >> $(SIGNOFF_FAILED)
-	$(call signoff_level,tile)
-	$(call signoff_level,array)
-	$(MAKE) scan-shift || echo "scan shift" >> $(SIGNOFF_FAILED)
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) tile-gds tile-views || echo "frozen tile build" >> $(SIGNOFF_FAILED)
+	$(MAKE) array-gds || echo "frozen array build" >> $(SIGNOFF_FAILED)
+	$(MAKE) kit-update || echo "kit update" >> $(SIGNOFF_FAILED)
+	$(MAKE) tile-kit-eco tile-kit-eco-views || echo "tile ECO" >> $(SIGNOFF_FAILED)
+	$(MAKE) array-kit-eco || echo "array ECO" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-banned-eco || echo "banned cells of the ECO netlists" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-eco-unchanged || echo "ECO layouts against the frozen ones" >> $(SIGNOFF_FAILED)
 	$(MAKE) four-state || echo "four-state runs" >> $(SIGNOFF_FAILED)
-	$(MAKE) flat-timing || echo "flat timing" >> $(SIGNOFF_FAILED)
-	$(TARGETS_COMMAND) || echo "targets" >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
+	{ $(call signoff_level,tile); } & { $(call signoff_level,tile_eco); } & wait
+	{ $(call signoff_level,array); } & { $(call signoff_level,array_eco); } & \
+	    { $(call own_checks,frozen); $(call own_checks,eco); } & wait
+	@for set in frozen eco; do grep -E "^(chain|SCAN|[a-z]+_(SS|FF) |[0-9]+ passed)" $(SIGNOFF_LOGS)/own_$$set.log | \
+	    sed "s/^/$$set  /"; done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; sed "s/^/  /" $(SIGNOFF_FAILED); exit 1; fi
-	@echo "signoff: every level and every own check passed"
+	@echo "signoff: every configuration and every own check passed"
