@@ -237,6 +237,12 @@ The simulation models of both macros are the project's own: a write
 overwrites the word, a read returns the word one cycle later, and the output
 is unknown after a cycle without a read.
 
+Every list written to a memory has its entries in LLR order, LLR 0 in its
+first entry and symbol 0 in every absent entry. No memory is accessed while
+its tile is in reset. The units see a core reset behind the tile's port
+register and clear their enables at its second core_clk edge, so the enable
+at the macro is low from the third edge until the release.
+
 5.3 Elementary unit
 -------------------
 
@@ -249,14 +255,16 @@ the entries already appended to the result register in the same cycle, so
 every entry of the result is final at the end of the cycle that appends it.
 
 The unit has two result registers, W0 and W1, each with an entry count;
-entries at or beyond the count read as absent. The B input of an operation is
-one of them. An external B list is loaded into the result register that the
-operation reads, at the start of the operation. Because the initial sorter
-needs only A (B's entry 0 has LLR 0), the next operation can chain on a result
-whose last entries are still being appended: the entry with B index j+1 is
-first needed by the pop after the one that reaches index j. The A list is held
-in a register for the whole operation, and the next A list is staged beside
-it.
+entries at or beyond the count read as absent. From the second cycle of
+an operation, those entries of the register being filled hold LLR 15 and
+symbol 0. Between operations the sorter's slots hold their values. The B
+input of an operation is one of them. An external B list is loaded into the
+result register that the operation reads, at the start of the operation.
+Because the initial sorter needs only A (B's entry 0 has LLR 0), the next
+operation can chain on a result whose last entries are still being appended:
+the entry with B index j+1 is first needed by the pop after the one that
+reaches index j. The A list is held in a register for the whole operation,
+and the next A list is staged beside it.
 
 5.4 Check-node unit
 -------------------
@@ -291,7 +299,9 @@ A result is copied out in the first cycle of the next operation, before the
 next operation's first append (which always writes entry 0 and resets the
 count). Output lists go to the lane's output buffer with their edge, and for
 layer 1 with the U list of the same edge, which is the lane's current A at
-that moment except for V0, whose U0 the lane keeps from step 17.
+that moment except for V0, whose U0 the lane keeps from step 17. The check
+and layer of V0 are taken when step 18 ends and held until the next step 18
+ends.
 
 A lane asks for the lists of its next operation during the current one and
 starts an operation only when its inputs are staged. A lane takes its next
@@ -321,12 +331,13 @@ while capture still reads the previous frame's decisions.
 5.6 Sequencer
 -------------
 
-The sequencer issues the checks of the current layer, lowest index first, to
-a lane that can take one. A check issues only when none of its symbols is
-pending. Every check of layer 0 of an iteration is issued before any of layer
-1. The boundary between iterations is a barrier: no check of iteration k+1
-issues until all 256 APP writes of iteration k are done and the syndrome is
-known. No work is cancelled.
+The sequencer keeps each BASE coefficient with its inverse, which is 0 for
+coefficient 0, also after a reset. It issues the checks of the current
+layer, lowest index first, to a lane that can take one. A check issues only
+when none of its symbols is pending. Every check of layer 0 of an iteration
+is issued before any of layer 1. The boundary between iterations is a
+barrier: no check of iteration k+1 issues until all 256 APP writes of
+iteration k are done and the syndrome is known. No work is cancelled.
 
 5.7 Syndrome
 ------------
@@ -344,7 +355,9 @@ to 255 and keeps the header's sequence number for the buffer. capture owns
 the roles of the three buffers, each buffer's sequence number and 64-bit
 unsatisfied-check mask, the verdict queue and the two record generators.
 A result record reads u_app and the DONE buffer in step, so decision beat k
-and reference beat k leave together. u_app is read during the next frame's
+and reference beat k leave together. A frame's buffer is DECODE in every
+cycle from the one after its decode is accepted until the decode ends, while
+a replay leaves HOLD in place. u_app is read during the next frame's
 layer 0, which writes no APP.
 
 6 Array microarchitecture
@@ -395,7 +408,9 @@ core reset never cuts an acknowledge short. All other registers use a
 synchronous reset or none, because the kit's scan flops have no asynchronous
 reset. frm_ready, ref_ready, host_valid and the tiles' inbound strobes are
 also gated by the asynchronously asserted output of the core reset
-synchronizer, so no beat is taken at the first edge of a reset.
+synchronizer, so no beat is taken at the first edge of a reset. The dealer's
+outbound beat is cleared at that edge, so the spine sees no beat from the
+second cycle of a reset until the release.
 
 Scan uses muxed scan flops swapped in after the floorplan and stitched after
 placement. Each chain has one clock. ``scan_en`` selects shift and drives

@@ -144,4 +144,12 @@ module frame_dealer #(
     end
   end
 
+  // From the first edge of a core reset the bus carries no beat
+  always_ff @(posedge clk) begin
+    if ($past(!rst_n)) begin
+      dealer_bus_quiet_in_reset: assert (bus_valid === 1'b0)
+        else $error("dealer_bus_quiet_in_reset: %m bus_valid high after a reset edge");
+    end
+  end
+
 endmodule

@@ -6,6 +6,7 @@ module sram_128x64 #(
   parameter int DATA_BITS = 64
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -54,5 +55,19 @@ module sram_128x64 #(
   logic unused_wdata;
 
   assign unused_wdata = ^wdata;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // rst_n is the units' reset and drives this check alone. The units clear
+  // their enables at its first edge and the request stage follows one cycle
+  // later, so the macro is idle from its second edge on.
+  always_ff @(posedge clk) begin
+    if (!rst_n && $past(!rst_n) && $past(!rst_n, 2)) begin
+      macro_idle_in_reset: assert (ce_q === 1'b0)
+        else $error("macro_idle_in_reset: %m accessed while its units are in reset");
+    end
+  end
 
 endmodule

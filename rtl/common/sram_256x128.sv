@@ -6,6 +6,7 @@ module sram_256x128 #(
   parameter int DATA_BITS = 128
 ) (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -54,5 +55,25 @@ module sram_256x128 #(
   logic unused_wdata;
 
   assign unused_wdata = ^wdata;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // rst_n is the units' reset and drives these checks alone. The units clear
+  // their enables at its first edge and the request stage follows one cycle
+  // later, so the macro is idle from its second edge on.
+  always_ff @(posedge clk) begin
+    if (!rst_n && $past(!rst_n) && $past(!rst_n, 2)) begin
+      macro_idle_in_reset: assert (ce_q === 1'b0)
+        else $error("macro_idle_in_reset: %m accessed while its units are in reset");
+    end
+
+    if (rst_n && ce_q && we_q) begin
+      macro_list_written: assert (nbldpc_pkg::list_valid(ram_wdata[nbldpc_pkg::LIST_W-1:0]))
+        else $error("macro_list_written: %m wrote %h, which breaks the list rules",
+                    ram_wdata[nbldpc_pkg::LIST_W-1:0]);
+    end
+  end
 
 endmodule

@@ -175,6 +175,8 @@ module capture (
   logic       verdict_taken;
   logic       verdict_hold;
   logic       verdict_wait;
+  logic [1:0] verdict_count;
+  logic [1:0] wait_count;
 
   assign verdict_taken = vrd_valid && verdict_not_empty;
   assign verdict_hold  = verdict_taken && vrd_capture && !hold_after_release;
@@ -190,7 +192,8 @@ module capture (
     .push_data (verdict_buf),
     .pop       (verdict_taken),
     .head      (verdict_head),
-    .not_empty (verdict_not_empty)
+    .not_empty (verdict_not_empty),
+    .count     (verdict_count)
   );
 
   capture_queue #(
@@ -203,7 +206,8 @@ module capture (
     .push_data (verdict_head),
     .pop       (promote),
     .head      (wait_head),
-    .not_empty (wait_not_empty)
+    .not_empty (wait_not_empty),
+    .count     (wait_count)
   );
 
   // ==========================================================================
@@ -235,7 +239,8 @@ module capture (
     .push_data (load_target),
     .pop       (accept && !replay_queued),
     .head      (ready_head),
-    .not_empty (ready_not_empty)
+    .not_empty (ready_not_empty),
+    .count     ()
   );
 
   always_ff @(posedge core_clk) begin
@@ -454,6 +459,25 @@ module capture (
         else $error("capture: load started without a buffer");
       assert (!(dec_done_valid && !decoding_replay && role[decoding_buf] != ROLE_DECODE))
         else $error("capture: decode finished on a buffer that is not DECODE");
+    end
+  end
+
+  // A frame's buffer is DECODE for its whole decode. Three queued verdicts
+  // mean three DONE buffers, so no result ends then, and beside HOLD at most
+  // two buffers can be WAIT.
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
+      if ((seq_busy || dec_done_valid) && !decoding_replay) begin
+        capture_decode_role: assert (role[decoding_buf] == ROLE_DECODE)
+          else $error("capture_decode_role: %m buffer %0d is role %0d while decoded",
+                      decoding_buf, role[decoding_buf]);
+      end
+
+      capture_verdicts_room: assert (!(verdict_push && verdict_count == 2'd3))
+        else $error("capture_verdicts_room: %m result ended with three verdicts queued");
+
+      capture_wait_depth: assert (wait_count <= 2'd2)
+        else $error("capture_wait_depth: %m holds %0d WAIT entries", wait_count);
     end
   end
 

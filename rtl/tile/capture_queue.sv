@@ -12,13 +12,13 @@ module capture_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
-  output logic             not_empty
+  output logic             not_empty,
+  output logic [$clog2(DEPTH + 1)-1:0] count
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0]   entries [DEPTH];
-  logic [COUNT_W-1:0] count;
 
   // Shift register, oldest entry at index 0
   always_ff @(posedge core_clk) begin

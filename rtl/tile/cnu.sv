@@ -290,4 +290,13 @@ module cnu
 
   assign forward_valid = read_return[2];
 
+  // A forward list is split over the two 128x64 memories, so it is checked
+  // whole here
+  always_ff @(posedge core_clk) begin
+    if (rst_n && fwd_ce && fwd_we) begin
+      forward_list_written: assert (list_valid(fwd_wdata))
+        else $error("forward_list_written: %m wrote %h, which breaks the list rules", fwd_wdata);
+    end
+  end
+
 endmodule

@@ -28,4 +28,22 @@ module cnu_arbiter #(
     end
   end
 
+  // A waiting requester is never passed over, so while it waits no other
+  // requester is granted twice. Requesters above the last grant come before
+  // the others, and in index order within each group.
+  always_ff @(posedge clk) begin
+    if (rst_n && advance) begin
+      for (int waiting = 0; waiting < WIDTH; waiting++) begin
+        for (int granted = 0; granted < WIDTH; granted++) begin
+          if (request[waiting] && grant[granted] && waiting != granted) begin
+            arbiter_round_robin: assert (after[granted] > after[waiting]
+                                         || (after[granted] == after[waiting] && granted < waiting))
+              else $error("arbiter_round_robin: %m granted %0d ahead of waiting requester %0d",
+                          granted, waiting);
+          end
+        end
+      end
+    end
+  end
+
 endmodule

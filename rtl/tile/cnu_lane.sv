@@ -439,4 +439,20 @@ module cnu_lane
     end
   end
 
+  // V1, copied when step 18 starts, has left the output buffer when step 18
+  // ends, so V0 is copied before step 1 appends. V0's check and layer change
+  // only when step 18 ends.
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
+      if (op_end && op_step == LAST_STEP) begin
+        lane_v0_output_free: assert (!out_valid || out_taken)
+          else $error("lane_v0_output_free: %m output buffer still full at the end of step 18");
+      end
+
+      lane_v0_fields_held: assert ($past(op_end && op_step == LAST_STEP)
+                                   || (v0_layer === $past(v0_layer) && v0_check === $past(v0_check)))
+        else $error("lane_v0_fields_held: %m V0 check changed outside the end of step 18");
+    end
+  end
+
 endmodule

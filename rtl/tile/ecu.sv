@@ -284,4 +284,34 @@ module ecu
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  localparam logic [LIST_W-1:0] ABSENT_LIST = {SLOTS{LLR_W'(LLR_ABSENT), SYM_W'(0)}};
+
+  function automatic logic [LIST_W-1:0] filled_bits(logic [SLOTS-1:0] filled);
+    for (int k = 0; k < SLOTS; k++) begin
+      filled_bits[ENTRY_W*k +: ENTRY_W] = {ENTRY_W{filled[k]}};
+    end
+  endfunction
+
+  // The slots hold between operations, and in the second cycle of an
+  // operation every result entry not yet appended is absent with symbol 0.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      ecu_slots_held: assert (!$past(rst_n && !start && !running)
+                              || (slot_llr === $past(slot_llr) && slot_sum === $past(slot_sum)))
+        else $error("ecu_slots_held: %m sorter changed while not running");
+
+      if (running && cycle == 4'd1) begin
+        ecu_unfilled_absent: assert ((((result_side ? w1_list : w0_list) ^ ABSENT_LIST)
+                                      & ~filled_bits(w_filled[result_side])) == '0)
+          else $error("ecu_unfilled_absent: %m W%0d holds %h beyond its first %0d entries",
+                      result_side, result_side ? w1_list : w0_list,
+                      $countones(w_filled[result_side]));
+      end
+    end
+  end
+
 endmodule

@@ -91,4 +91,13 @@ module frame_load (
     end
   end
 
+  // Every frame header finds a buffer, because the array deals a frame only
+  // to a tile that shows frm_free
+  always_ff @(posedge core_clk) begin
+    if (rst_n && header) begin
+      frame_header_buffered: assert (load_ready)
+        else $error("frame_header_buffered: %m header with no buffer, frame discarded");
+    end
+  end
+
 endmodule

@@ -27,4 +27,30 @@ package nbldpc_pkg;
   parameter int WORD_W       = 128;
   parameter int REF_LSB      = 120;
 
+  // List rules, for assertions
+  // Entries are in LLR order, entry 0 has LLR 0 and every absent entry has
+  // symbol 0. A list of absent entries only is valid. Symbols are not
+  // compared, because a coefficient of 0 maps every symbol to 0.
+  function automatic logic list_valid(logic [LIST_W-1:0] list);
+    logic [LLR_W-1:0] llr    [LIST_ENTRIES];
+    logic [SYM_W-1:0] symbol [LIST_ENTRIES];
+    logic             valid;
+
+    for (int k = 0; k < LIST_ENTRIES; k++) begin
+      symbol[k] = list[ENTRY_W*k +: SYM_W];
+      llr[k]    = list[ENTRY_W*k+SYM_W +: LLR_W];
+    end
+
+    valid = (llr[0] == '0) || (llr[0] == LLR_W'(LLR_ABSENT));
+    for (int k = 0; k < LIST_ENTRIES; k++) begin
+      if (llr[k] == LLR_W'(LLR_ABSENT) && symbol[k] != '0) begin
+        valid = 1'b0;
+      end
+      if (k > 0 && llr[k] < llr[k-1]) begin
+        valid = 1'b0;
+      end
+    end
+    return valid;
+  endfunction
+
 endpackage

@@ -451,6 +451,7 @@ module nbldpc_tile
     .DATA_BITS (REF_LSB + SYM_W)
   ) u_chbuf0 (
     .clk   (core_clk),
+    .rst_n (tile_rst_n),
     .ce    (chbuf_ce[0]),
     .we    (chbuf_we[0]),
     .addr  (chbuf_addr[0]),
@@ -462,6 +463,7 @@ module nbldpc_tile
     .DATA_BITS (REF_LSB + SYM_W)
   ) u_chbuf1 (
     .clk   (core_clk),
+    .rst_n (tile_rst_n),
     .ce    (chbuf_ce[1]),
     .we    (chbuf_we[1]),
     .addr  (chbuf_addr[1]),
@@ -473,6 +475,7 @@ module nbldpc_tile
     .DATA_BITS (REF_LSB + SYM_W)
   ) u_chbuf2 (
     .clk   (core_clk),
+    .rst_n (tile_rst_n),
     .ce    (chbuf_ce[2]),
     .we    (chbuf_we[2]),
     .addr  (chbuf_addr[2]),
@@ -513,6 +516,7 @@ module nbldpc_tile
     .DATA_BITS (LIST_W)
   ) u_app (
     .clk   (core_clk),
+    .rst_n (tile_rst_n),
     .ce    (app_hold ? capt_app_ce : app_ce),
     .we    (app_hold ? 1'b0 : app_we),
     .addr  (app_hold ? capt_app_addr : app_addr),
@@ -528,6 +532,7 @@ module nbldpc_tile
     .DATA_BITS (LIST_W)
   ) u_c2v0 (
     .clk   (core_clk),
+    .rst_n (tile_rst_n),
     .ce    (c2v0_ce),
     .we    (c2v0_we),
     .addr  (c2v0_addr),
@@ -539,6 +544,7 @@ module nbldpc_tile
     .DATA_BITS (LIST_W)
   ) u_c2v1 (
     .clk   (core_clk),
+    .rst_n (tile_rst_n),
     .ce    (c2v1_ce),
     .we    (c2v1_we),
     .addr  (c2v1_addr),
@@ -555,6 +561,7 @@ module nbldpc_tile
 
   sram_128x64 u_fwd0 (
     .clk   (core_clk),
+    .rst_n (tile_rst_n),
     .ce    (fwd_ce),
     .we    (fwd_we),
     .addr  (fwd_addr),
@@ -566,6 +573,7 @@ module nbldpc_tile
     .DATA_BITS (LIST_W - 64)
   ) u_fwd1 (
     .clk   (core_clk),
+    .rst_n (tile_rst_n),
     .ce    (fwd_ce),
     .we    (fwd_we),
     .addr  (fwd_addr),

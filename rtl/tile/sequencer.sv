@@ -303,4 +303,41 @@ module sequencer
     issue_check <= lowest;
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // GF(64) product, polynomial x^6 + x + 1
+  function automatic logic [SYM_W-1:0] field_product(logic [SYM_W-1:0] a, logic [SYM_W-1:0] b);
+    logic [2*SYM_W-2:0] full;
+
+    full = '0;
+    for (int i = 0; i < SYM_W; i++) begin
+      if (b[i]) begin
+        full = full ^ ((2*SYM_W-1)'(a) << i);
+      end
+    end
+    for (int bit_index = 2*SYM_W-2; bit_index >= SYM_W; bit_index--) begin
+      if (full[bit_index]) begin
+        full = full ^ ((2*SYM_W-1)'(7'h43) << (bit_index - SYM_W));
+      end
+    end
+    return full[SYM_W-1:0];
+  endfunction
+
+  // Every inverse matches its coefficient, and is 0 for coefficient 0, also
+  // after a reset. The entries are compared only in a cycle after one in
+  // which they changed or the unit was in reset.
+  always_ff @(posedge core_clk) begin
+    if (rst_n && ($past(!rst_n) || base_coef != $past(base_coef)
+                  || base_coef_inv != $past(base_coef_inv))) begin
+      for (int k = 0; k < BASE_ENTRIES; k++) begin
+        sequencer_inverse_held: assert (coef[k] == '0 ? coef_inv[k] == '0
+                                                      : field_product(coef[k], coef_inv[k]) == SYM_W'(1))
+          else $error("sequencer_inverse_held: %m BASE[%0d] coefficient %0d with inverse %0d",
+                      k, coef[k], coef_inv[k]);
+      end
+    end
+  end
+
 endmodule
