@@ -4,6 +4,8 @@
 
 module capture_tb;
 
+  import nbldpc_pkg::*;
+
   localparam int KIND_RESULT  = 1;
   localparam int KIND_CAPTURE = 2;
   localparam int TIMEOUT      = 400000;
@@ -47,16 +49,42 @@ module capture_tb;
     return 6'((symbol * 3 + seq * 5 + 1) & 63);
   endfunction
 
+  // A list that keeps the memory rules, which the wrappers assert on every
+  // write: distinct symbols from first_symbol in odd steps, LLRs rising
+  // from 0, and LLR 15 with symbol 0 after the present entries
+  function automatic logic [LIST_W-1:0] valid_list(int first_symbol, int present, int spread);
+    logic [LIST_W-1:0] list;
+    int                step;
+    int                llr;
+
+    list = '0;
+    step = 2 * (spread % 32) + 1;
+    llr  = 0;
+    for (int k = 0; k < LIST_ENTRIES; k++) begin
+      if (k < present) begin
+        list[ENTRY_W*k +: SYM_W]         = SYM_W'(first_symbol + k * step);
+        list[ENTRY_W*k + SYM_W +: LLR_W] = LLR_W'(llr);
+        llr = llr + (spread + k) % 3;
+        if (llr > LLR_ABSENT - 1) begin
+          llr = LLR_ABSENT - 1;
+        end
+      end else begin
+        list[ENTRY_W*k + SYM_W +: LLR_W] = LLR_W'(LLR_ABSENT);
+      end
+    end
+    return list;
+  endfunction
+
   function automatic logic [125:0] frame_word(int seq, int symbol);
-    logic [29:0] part0;
-    logic [29:0] part1;
-    logic [29:0] part2;
-    logic [29:0] part3;
-    part0 = 30'(seq * 1103515245 ^ symbol);
-    part1 = 30'(symbol * 40503 + seq);
-    part2 = 30'(seq * 97 + symbol * 13);
-    part3 = 30'(seq ^ (symbol << 7));
-    return {reference(seq, symbol), part3, part2, part1, part0};
+    return {reference(seq, symbol),
+            valid_list(seq * 13 + symbol * 29, 1 + (seq * 7 + symbol * 5) % LIST_ENTRIES,
+                       seq + symbol * 3)};
+  endfunction
+
+  // APP list whose first entry is the decision
+  function automatic logic [127:0] app_word(int seq, int count, int symbol);
+    return 128'(valid_list(int'(decision(seq, count, symbol)), 1 + symbol % LIST_ENTRIES,
+                           symbol * 977));
   endfunction
 
   function automatic logic [3:0] iterations(int seq, int count);
@@ -240,8 +268,11 @@ module capture_tb;
   end
 
   for (genvar n = 0; n < 3; n++) begin : gen_chbuf
-    sram_256x128 u_chbuf (
+    sram_256x128 #(
+      .DATA_BITS (REF_LSB + SYM_W)
+    ) u_chbuf (
       .clk   (clk),
+      .rst_n (rst_n),
       .ce    (chbuf_ce[n]),
       .we    (chbuf_we[n]),
       .addr  (chbuf_addr[n]),
@@ -258,8 +289,11 @@ module capture_tb;
 
   assign cap_rdata = chbuf_rdata[cap_buf_delay[2]];
 
-  sram_256x128 u_app (
+  sram_256x128 #(
+    .DATA_BITS (LIST_W)
+  ) u_app (
     .clk   (clk),
+    .rst_n (rst_n),
     .ce    (app_hold ? capt_app_ce : model_app_ce),
     .we    (app_hold ? 1'b0 : model_app_ce),
     .addr  (app_hold ? capt_app_addr : model_app_addr),
@@ -347,7 +381,7 @@ module capture_tb;
           if (!app_hold) begin
             model_app_ce    = 1'b1;
             model_app_addr  = 8'(symbol);
-            model_app_wdata = {122'(symbol * 977), decision(job_seq, job_count, symbol)};
+            model_app_wdata = app_word(job_seq, job_count, symbol);
             symbol++;
           end else begin
             model_app_ce = 1'b0;
@@ -627,11 +661,12 @@ module capture_tb;
     frm_data  = '0;
     repeat (4) drive_step();
     rst_n = 1'b1;
-    drive_step();
-    drive_step();
 
-    // Reset state
-    expect_status(32'hFFFF_FFFF, 32'h0000_0080, "after reset");
+    // Idle with three FREE buffers from the first cycle after the release
+    for (int step = 1; step <= 2; step++) begin
+      drive_step();
+      expect_status(32'hFFFF_FFFF, 32'h6000_0080, $sformatf("cycle %0d after reset", step));
+    end
     if (!load_allowed) begin
       fail("no buffer offered after reset");
     end else begin
@@ -644,7 +679,7 @@ module capture_tb;
     send_frame(1);
     send_frame(2);
     wait_until_idle("back-to-back frames");
-    expect_status(32'h1FFF_FFFF, {3'd0, converged(2, 0), iterations(2, 0), 8'd3, 8'd3, 8'h80},
+    expect_status(32'hFFFF_FFFF, {3'b011, converged(2, 0), iterations(2, 0), 8'd3, 8'd3, 8'h80},
                   "after three frames");
 
     // Decisions read back while the grant is mostly low

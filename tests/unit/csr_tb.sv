@@ -53,6 +53,8 @@ module csr_tb;
   logic        sent_replay;
   logic [8:0]  sent_errors;
   logic [3:0]  sent_iterations;
+  logic        frame_last_error;
+  logic        reference_last_error;
 
   // Spine stand-in
   // The polled word comes back a few cycles after the select, as from the
@@ -149,7 +151,9 @@ module csr_tb;
     .sent_class           (sent_class),
     .sent_replay          (sent_replay),
     .sent_errors          (sent_errors),
-    .sent_iterations      (sent_iterations)
+    .sent_iterations      (sent_iterations),
+    .frame_last_error     (frame_last_error),
+    .reference_last_error (reference_last_error)
   );
 
   // ==========================================================================
@@ -331,6 +335,15 @@ module csr_tb;
     frame_done = 1'b0;
   endtask
 
+  task automatic last_error_pulse(bit frame, bit reference);
+    @(negedge core_clk);
+    frame_last_error     = frame;
+    reference_last_error = reference;
+    @(negedge core_clk);
+    frame_last_error     = 1'b0;
+    reference_last_error = 1'b0;
+  endtask
+
   // ==========================================================================
   // Sequences
   // ==========================================================================
@@ -348,6 +361,8 @@ module csr_tb;
   localparam logic [15:0] REPLAYS       = 16'h0038;
   localparam logic [15:0] SYMBOL_ERRORS = 16'h003C;
   localparam logic [15:0] ITERATIONS    = 16'h0040;
+  localparam logic [15:0] FRM_LAST      = 16'h0044;
+  localparam logic [15:0] REF_LAST      = 16'h0048;
 
   function automatic logic [31:0] base_value(logic [31:0] data);
     return {18'd0, data[13:8], 3'd0, data[4:0]};
@@ -357,7 +372,7 @@ module csr_tb;
     expect_reg(ID, 32'h4E42_4C44, "ID");
     expect_reg(CONTROL, 32'h0000_0086, "CONTROL reset");
     expect_reg(STATUS, 32'h0000_0001, "STATUS reset");
-    for (int a = 32'h20; a <= 32'h40; a += 4) begin
+    for (int a = 32'h20; a <= 32'h48; a += 4) begin
       expect_reg(16'(a), '0, "counter reset");
     end
     for (int k = 0; k < 16; k++) begin
@@ -373,7 +388,7 @@ module csr_tb;
 
     // Unmapped, unaligned and read-only addresses
     expect_reg(16'h000C, '0, "unmapped");
-    expect_reg(16'h0044, '0, "unmapped");
+    expect_reg(16'h004C, '0, "unmapped");
     expect_reg(16'h0102, '0, "unaligned");
     expect_reg(16'h0140, '0, "past BASE");
     expect_reg(16'h0220, '0, "past TILE_STATUS");
@@ -497,13 +512,17 @@ module csr_tb;
             it = $urandom_range(1, 15);
             r  = 1'($urandom_range(0, 1));
             event_pulse(1'b1, 1'b0, c, r, e, it);
-            results++;
-            errors += e;
-            iterations += it;
-            replays += r;
-            if (c == 0) correct++;
-            if (c == 1) miscorrected++;
-            if (c == 2) failed_count++;
+            // A replay's result counts only in REPLAYS
+            if (r) begin
+              replays++;
+            end else begin
+              results++;
+              errors += e;
+              iterations += it;
+              if (c == 0) correct++;
+              if (c == 1) miscorrected++;
+              if (c == 2) failed_count++;
+            end
           end
         endcase
       end
@@ -516,6 +535,41 @@ module csr_tb;
       expect_reg(REPLAYS, 32'(replays), "REPLAYS");
       expect_reg(SYMBOL_ERRORS, 32'(errors), "SYMBOL_ERRORS");
       expect_reg(ITERATIONS, 32'(iterations), "ITERATIONS");
+    end
+
+    // Framing errors of the two links: sticky STATUS bits, cleared one at a
+    // time by writing 1, and counters
+    begin
+      int frame_errors;
+      int reference_errors;
+      frame_errors     = 0;
+      reference_errors = 0;
+      expect_reg(STATUS, 32'h1, "no framing error");
+      for (int i = 0; i < 20; i++) begin
+        bit frame;
+        bit reference;
+        frame     = 1'($urandom_range(0, 1));
+        reference = 1'($urandom_range(0, 1));
+        last_error_pulse(frame, reference);
+        frame_errors     += frame;
+        reference_errors += reference;
+      end
+      last_error_pulse(1'b1, 1'b0);
+      last_error_pulse(1'b0, 1'b1);
+      frame_errors++;
+      reference_errors++;
+      expect_reg(FRM_LAST, 32'(frame_errors), "FRM_LAST_ERRORS");
+      expect_reg(REF_LAST, 32'(reference_errors), "REF_LAST_ERRORS");
+      expect_reg(STATUS, 32'hD, "both links misframed");
+      write_reg(STATUS, 32'h4);
+      expect_reg(STATUS, 32'h9, "frame link bit cleared");
+      write_reg(STATUS, 32'h8);
+      expect_reg(STATUS, 32'h1, "reference link bit cleared");
+      last_error_pulse(1'b0, 1'b1);
+      expect_reg(STATUS, 32'h9, "reference link misframed again");
+      write_reg(STATUS, 32'hE);
+      expect_reg(STATUS, 32'h1, "all sticky bits cleared");
+      expect_reg(REF_LAST, 32'(reference_errors + 1), "REF_LAST_ERRORS kept by a clear");
     end
   endtask
 
@@ -676,6 +730,8 @@ module csr_tb;
     sent_replay     = 1'b0;
     sent_errors     = '0;
     sent_iterations = '0;
+    frame_last_error     = 1'b0;
+    reference_last_error = 1'b0;
     for (int t = 0; t < 8; t++) begin
       tile_status[t] = 32'h80;
     end

@@ -18,9 +18,11 @@ module dealer_tb;
   logic         rst_n;
   logic         frm_valid;
   logic [127:0] frm_data;
+  logic         frm_last;
   logic         frm_ready;
   logic         ref_valid;
   logic [63:0]  ref_data;
+  logic         ref_last;
   logic         ref_ready;
   logic         symbol_take;
   logic         symbol_ready;
@@ -41,6 +43,8 @@ module dealer_tb;
   logic [125:0] bus_data;
   logic         frame_open;
   logic         frame_done;
+  logic         frame_last_error;
+  logic         reference_last_error;
 
   initial clk = 1'b0;
   always #0.588 clk = ~clk;
@@ -49,12 +53,15 @@ module dealer_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
+    .run_enable   (run_enable),
     .ref_valid    (ref_valid),
     .ref_data     (ref_data),
+    .ref_last     (ref_last),
     .ref_ready    (ref_ready),
     .symbol_take  (symbol_take),
     .symbol_ready (symbol_ready),
-    .symbol       (symbol)
+    .symbol       (symbol),
+    .last_error   (reference_last_error)
   );
 
   frame_dealer #(
@@ -64,6 +71,7 @@ module dealer_tb;
     .rst_n        (rst_n),
     .frm_valid    (frm_valid),
     .frm_list     (frm_data[119:0]),
+    .frm_last     (frm_last),
     .frm_ready    (frm_ready),
     .symbol_ready (symbol_ready),
     .symbol       (symbol),
@@ -83,7 +91,8 @@ module dealer_tb;
     .bus_tile     (bus_tile),
     .bus_data     (bus_data),
     .frame_open   (frame_open),
-    .frame_done   (frame_done)
+    .frame_done   (frame_done),
+    .last_error   (frame_last_error)
   );
 
   // ==========================================================================
@@ -95,7 +104,7 @@ module dealer_tb;
   int seed;
   string ref_mode;
   int frame_gap;
-  int reset_at;
+  int misframe;
 
   function automatic void check(bit ok, string what);
     if (ok) begin
@@ -117,6 +126,19 @@ module dealer_tb;
 
   function automatic int high_entry(int n);
     return (6 * n + 5) / 64;
+  endfunction
+
+  // Last flags that disagree with the count. The last beat of frame 1, 5,
+  // 9 and so on carries none, one other beat of frame 2, 6, 10 and so on
+  // carries one, and +misframe=PERCENT flips more at random.
+  function automatic bit flag_flipped(int f, int n, int beats);
+    if (f % 4 == 1 && n == beats - 1) begin
+      return 1'b1;
+    end
+    if (f % 4 == 2 && n == (7 * f) % (beats - 1)) begin
+      return 1'b1;
+    end
+    return $urandom_range(0, 99) < misframe;
   endfunction
 
   // ==========================================================================
@@ -152,6 +174,13 @@ module dealer_tb;
     end
   end
 
+  // ref_ready follows run_enable one cycle late
+  logic run_enable_was;
+
+  always @(posedge clk) begin
+    run_enable_was <= rst_n && run_enable;
+  end
+
   // The ready outputs follow exactly from the counts and the bus, checked
   // after the inputs driven at the falling edge have settled
   always @(negedge clk) begin
@@ -163,13 +192,72 @@ module dealer_tb;
       bit open;
       bit avail;
       held  = ref_beats - (24 * (frame_beats / 256) + low_entry(frame_beats % 256));
-      check(ref_ready == (held < 24), $sformatf("ref_ready %b with %0d beats held", ref_ready, held));
+      check(ref_ready == (held < 24 && run_enable_was),
+            $sformatf("ref_ready %b with %0d beats held, run_enable %b a cycle before",
+                      ref_ready, held, run_enable_was));
       f     = frame_beats / 256;
       n     = frame_beats % 256;
       open  = headers_seen + int'(bus_valid && !bus_cfg && !frame_open_was) > f;
       avail = ref_beats > 24 * f + high_entry(n);
       check(frm_ready == (open && avail && run_enable),
             $sformatf("frm_ready %b open %b symbol %b run %b", frm_ready, open, avail, run_enable));
+    end
+  end
+
+  // ==========================================================================
+  // Framing check
+  // ==========================================================================
+
+  // A taken beat whose last flag disagrees with the link's count pulses that
+  // link's last_error in the next cycle, and no other beat does
+  bit frame_flag_wrong;
+  bit reference_flag_wrong;
+  int frame_flags_early;
+  int frame_flags_missing;
+  int frame_flags_right;
+  int reference_flags_early;
+  int reference_flags_missing;
+  int reference_flags_right;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      frame_flag_wrong     = 1'b0;
+      reference_flag_wrong = 1'b0;
+    end else begin
+      bit at_end;
+
+      check(frame_last_error == frame_flag_wrong,
+            $sformatf("frame last_error %b after beat %0d, want %b",
+                      frame_last_error, (frame_beats + 255) % 256, frame_flag_wrong));
+      check(reference_last_error == reference_flag_wrong,
+            $sformatf("reference last_error %b after beat %0d, want %b",
+                      reference_last_error, (ref_beats + 23) % 24, reference_flag_wrong));
+
+      frame_flag_wrong = 1'b0;
+      if (frm_valid && frm_ready) begin
+        at_end           = frame_beats % 256 == 255;
+        frame_flag_wrong = frm_last != at_end;
+        if (frame_flag_wrong && at_end) begin
+          frame_flags_missing++;
+        end else if (frame_flag_wrong) begin
+          frame_flags_early++;
+        end else if (at_end) begin
+          frame_flags_right++;
+        end
+      end
+
+      reference_flag_wrong = 1'b0;
+      if (ref_valid && ref_ready) begin
+        at_end               = ref_beats % 24 == 23;
+        reference_flag_wrong = ref_last != at_end;
+        if (reference_flag_wrong && at_end) begin
+          reference_flags_missing++;
+        end else if (reference_flag_wrong) begin
+          reference_flags_early++;
+        end else if (at_end) begin
+          reference_flags_right++;
+        end
+      end
     end
   end
 
@@ -313,6 +401,7 @@ module dealer_tb;
         while ($urandom_range(0, 99) < frame_gap) @(negedge clk);
         frm_valid = 1'b1;
         frm_data  = {8'hA5, lists[f][n]};
+        frm_last  = (n == 255) ^ flag_flipped(f, n, 256);
         do begin
           #0.1;
           seen = frm_ready;
@@ -337,6 +426,7 @@ module dealer_tb;
         end
         ref_valid = 1'b1;
         ref_data  = references[f][64*b +: 64];
+        ref_last  = (b == 23) ^ flag_flipped(f, b, 24);
         do begin
           #0.1;
           seen = ref_ready;
@@ -394,6 +484,7 @@ module dealer_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("ref=%s", ref_mode)) ref_mode = "random";
     if (!$value$plusargs("gap=%d", frame_gap)) frame_gap = 10;
+    if (!$value$plusargs("misframe=%d", misframe)) misframe = 1;
     void'($urandom(seed));
 
     for (int f = 0; f < FRAMES; f++) begin
@@ -406,8 +497,10 @@ module dealer_tb;
     rst_n      = 1'b0;
     frm_valid  = 1'b0;
     frm_data   = '0;
+    frm_last   = 1'b0;
     ref_valid  = 1'b0;
     ref_data   = '0;
+    ref_last   = 1'b0;
     run_enable = 1'b0;
     cfg_valid  = 1'b0;
     cfg_bcast  = 1'b0;
@@ -418,20 +511,28 @@ module dealer_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // Nothing is taken before run_enable, and the reference fills exactly
-    fork
-      send_references(0, 1, "early");
-      begin
-        frm_valid = 1'b1;
-        frm_data  = {8'h00, lists[0][0]};
-        repeat (100) @(negedge clk);
-        check(ref_beats == 24, "one frame of reference held while frames wait");
-        check(!ref_ready, "ref_ready low with the FIFO full");
-        check(frame_beats == 0, "no frame beat before run_enable");
-        frm_valid = 1'b0;
-      end
-    join
+    // Neither link takes a beat before run_enable
+    frm_valid = 1'b1;
+    frm_data  = {8'h00, lists[0][0]};
+    ref_valid = 1'b1;
+    ref_data  = references[0][63:0];
+    repeat (100) @(negedge clk);
+    check(frame_beats == 0 && ref_beats == 0, "no beat taken before run_enable");
+    frm_valid = 1'b0;
+    ref_valid = 1'b0;
+
+    // ref_ready rises in the cycle after run_enable, and the reference then
+    // fills exactly while no frame is offered
     run_enable = 1'b1;
+    #0.1;
+    check(!ref_ready, "ref_ready low in the cycle that sets run_enable");
+    @(negedge clk);
+    #0.1;
+    check(ref_ready, "ref_ready high in the cycle after run_enable");
+    send_references(0, 1, "early");
+    repeat (100) @(negedge clk);
+    check(ref_beats == 24, "one frame of reference held while frames wait");
+    check(!ref_ready, "ref_ready low with the FIFO full");
     $display("dealer_tb: traffic from %0t", $time);
 
     // Main traffic, with configuration writes and run_enable toggles
@@ -445,8 +546,9 @@ module dealer_tb;
     check(frames_done == FRAMES / 2, $sformatf("%0d frames done", frames_done));
     $display("dealer_tb: reset test from %0t", $time);
 
-    // Reset in mid-traffic: ready outputs fall at once, and the sequence
-    // numbers start again from 0
+    // Reset in mid-traffic. The ready outputs fall at once, run_enable
+    // returns to its reset value with the register that holds it, and the
+    // sequence numbers start again from 0.
     fork
       send_references(FRAMES / 2, FRAMES / 2, ref_mode);
       send_frames(FRAMES / 2, FRAMES / 2);
@@ -454,7 +556,8 @@ module dealer_tb;
         wait (frame_beats == 256 * (FRAMES / 2) + 100);
         @(negedge clk);
         #0.2;
-        rst_n = 1'b0;
+        rst_n      = 1'b0;
+        run_enable = 1'b0;
         #0.01;
         check(!frm_ready && !ref_ready, "ready outputs low at reset assertion");
         @(negedge clk);
@@ -468,15 +571,30 @@ module dealer_tb;
     expected_sequence = 0;
     rst_n = 1'b1;
     #0.1;
-    check(ref_ready, "ref_ready in the first cycle after the release");
+    check(!frm_ready && !ref_ready, "ready outputs low in the first cycle after the release");
+
+    // Both links restart at once and wait for run_enable
     fork
       send_references(0, FRAMES / 2, ref_mode);
       send_frames(0, FRAMES / 2);
+      begin
+        repeat (20) @(negedge clk);
+        check(frame_beats == 0 && ref_beats == 0, "no beat taken after the release before run_enable");
+        run_enable = 1'b1;
+      end
     join
     repeat (200) @(negedge clk);
     check(frames_done == FRAMES / 2, $sformatf("%0d frames done after reset", frames_done));
 
     $display("dealer_tb: headers per tile %p", headers_at);
+    $display("dealer_tb: frame flags early %0d, missing %0d, right %0d",
+             frame_flags_early, frame_flags_missing, frame_flags_right);
+    $display("dealer_tb: reference flags early %0d, missing %0d, right %0d",
+             reference_flags_early, reference_flags_missing, reference_flags_right);
+    check(frame_flags_early > 0 && frame_flags_missing > 0 && frame_flags_right > 0,
+          "frame flags early, missing and right all seen");
+    check(reference_flags_early > 0 && reference_flags_missing > 0 && reference_flags_right > 0,
+          "reference flags early, missing and right all seen");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "dealer_tb failed");
