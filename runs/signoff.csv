@@ -30,3 +30,18 @@ tile,setup_slack_ns,0.120114
 tile,synth_cells,44213
 tile,timed_endpoints,45704
 tile,wire_length_um,491272
+tile_eco,bench_elementary_units,4
+tile_eco,bench_iteration_cycles,4663
+tile_eco,cell_area_um2,7513.89
+tile_eco,core_area_um2,31745.3
+tile_eco,die_area_um2,32530.5
+tile_eco,excepted_endpoints,0
+tile_eco,exceptions,2
+tile_eco,hold_slack_ns,0.008403
+tile_eco,iteration_work,18652
+tile_eco,period_ns,1.176
+tile_eco,power_mw,65.2849
+tile_eco,setup_slack_ns,0.114398
+tile_eco,synth_cells,44213
+tile_eco,timed_endpoints,45704
+tile_eco,wire_length_um,491272
