@@ -143,9 +143,9 @@ frozen RTL, constraints and layout scripts are not changed, so make still
 rebuilds the frozen databases from them. The stages are run by make::
 
     make kit-update
-    make tile-kit-eco tile-kit-eco-views
-    make array-kit-eco
-    make check-banned-eco slvt-share-eco
+    make eco-tile eco-tile-views
+    make eco-array
+    make check-banned-eco slvt-share-eco check-eco-unchanged
 
 A stage runs in one router session with the copy as ``PLATFORM_DIR``, in
 this order:
@@ -155,12 +155,15 @@ this order:
 2. Banned cells are counted by a query of the database against
    ``flow/banned_cells.txt``, and timing, slew and load are reported with the
    worst paths and the failing setup ends by class.
-3. Each class that fails is repaired at its cause, with the platform's
-   ``DONT_USE_CELLS`` barred as well. A banned cell becomes the LVT cell of
-   the same function, of the same drive where that is allowed. Slew and load
-   are repaired at the drivers, setup by sizes and buffers without
-   rebuilding logic or removing buffers, and hold is kept at least at the
-   frozen figure, with ``scan_en`` free as in the flow.
+3. Each class is repaired at its cause, with the platform's
+   ``DONT_USE_CELLS`` barred as well, and the log gives what each repair
+   saw. A banned cell becomes the LVT cell of the same function, of the same
+   drive where that is allowed. Setup is repaired by sizes and buffers
+   without rebuilding logic or removing buffers. Slew and load are repaired
+   at the drivers only where the extracted wires break a limit, because the
+   repair also buffers by its own estimates, and hold only where an end has
+   fallen under the frozen figure, because the repair also pads ends that
+   meet it narrowly. Hold is repaired with ``scan_en`` free, as in the flow.
 4. New and resized cells are legalized while every other cell is locked,
    and only the nets on changed or moved cells are routed again. Fill is
    placed again, and the database, DEF, netlist and SPEF are written.
@@ -169,10 +172,10 @@ this order:
 
 Timing before and after the change is also taken in one session for each
 mode and corner (``eco/eco_timing.tcl``), and the figures are collected in
-``timing.rpt``. These figures decide, because with both corners loaded the
-port budgets count from another mean clock arrival (14 ps earlier at the
-array's reference inputs). The rule fails on any negative slack, slew or
-load after the change.
+``reports/timing.rpt``. These figures decide, because with both corners
+loaded the port budgets count from another mean clock arrival (14 ps
+earlier at the array's reference inputs). The rule fails on any negative
+slack, slew or load after the change.
 
 The array's stage and timing take the tile ECO's views. The tile's LEF is
 the frozen one, copied once a LEF written from the tile ECO database shows
@@ -185,16 +188,18 @@ The files of a stage are listed in the table below, for the tile in
 ===============================  ============================================
 File                             Contents
 ===============================  ============================================
-``eco.rpt``                      Banned count, figures, classes and paths,
-                                 before and after
-``eco.changes``                  Cells added, resized, removed and moved, by
-                                 kind
-``before.spef``                  Frozen wires, extracted with the copy's rules
 ``final.odb``                    ECO database
 ``final/``                       ECO DEF, netlist, SPEF and GDS
-``timing.rpt``                   Setup, hold, slew and load for each state,
-                                 mode and corner
 ``abstract/`` (tile)             Frozen LEF and the ECO's Liberty views
+``before.spef``                  Frozen wires, extracted with the copy's rules
+``eco.log``                      Session log, with what each repair saw
+``reports/eco.rpt``              Banned count, figures, classes and paths,
+                                 before and after
+``reports/changes.rpt``          Cells added, resized, removed and moved, by
+                                 kind
+``reports/drc.rpt``              Router violations after the ECO's route
+``reports/timing.rpt``           Setup, hold, slew and load for each state,
+                                 mode and corner, from ``reports/timing/``
 ===============================  ============================================
 
 7 Sign-off of the ECO
@@ -214,5 +219,7 @@ each ECO netlist within the specification's limit).
 
 Where the ECO changes no cell, its DEF is the frozen DEF byte for byte, and
 sign-off's ``frozen`` check stops with "frozen.start is the final layout
-itself". ``make check-eco-unchanged`` then shows that both ECO DEFs equal
-the frozen ones, which holds every item that ``[frozen]`` keeps.
+itself". ``make check-eco-unchanged`` stands in for it then: it compares
+each ECO DEF and netlist with the frozen ones
+(``scripts/eco_unchanged.py``), prints the cells added, removed, resized
+and moved and the differing lines, and fails on any difference.

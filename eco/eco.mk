@@ -17,11 +17,11 @@ TILE_ECO_ABSTRACT = $(TILE_ECO)/abstract/nbldpc_tile.lef \
 	$(TILE_ECO)/abstract/nbldpc_tile_TT.lib \
 	$(TILE_ECO)/abstract/nbldpc_tile_FF.lib
 
-.PHONY: tile-kit-eco tile-kit-eco-views array-kit-eco check-banned-eco slvt-share-eco check-eco-unchanged
+.PHONY: eco-tile eco-tile-views eco-array check-banned-eco slvt-share-eco check-eco-unchanged
 
-tile-kit-eco: $(TILE_ECO)/final/nbldpc_tile.gds $(TILE_ECO)/timing.rpt
-tile-kit-eco-views: $(TILE_ECO_ABSTRACT)
-array-kit-eco: $(ARRAY_ECO)/final/nbldpc_array.gds $(ARRAY_ECO)/timing.rpt
+eco-tile: $(TILE_ECO)/final/nbldpc_tile.gds $(TILE_ECO)/reports/timing.rpt
+eco-tile-views: $(TILE_ECO_ABSTRACT)
+eco-array: $(ARRAY_ECO)/final/nbldpc_array.gds $(ARRAY_ECO)/reports/timing.rpt
 
 # GDS as the flow streams it, with the cells' LEF and layout of the copy.
 # The stream reads LEF paths from the DEF's folder, so they are given in
@@ -40,11 +40,11 @@ eco_stream = start=$$(date +%s) && \
 # Timing of one state, mode and corner in a session of its own
 # $(call eco_timing,LEVEL_DIR,STATE,MODE,TAG,DB,SPEF,SDC,SETTINGS)
 eco_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
-eco_timing = mkdir -p $(1)/timing && \
-	$(call pnr_stage,$(notdir $(1)),timing-$(2)-$(3)-$(4),eco/eco_timing.tcl,timing/$(2)_$(3)_$(4), \
+eco_timing = mkdir -p $(1)/reports/timing && \
+	$(call pnr_stage,$(notdir $(1)),timing-$(2)-$(3)-$(4),eco/eco_timing.tcl,reports/timing/$(2)_$(3)_$(4), \
 	    $(8) $(ECO_KIT) STATE=$(2) MODE=$(3) CORNERS=$(call eco_corner,$(4)) DB=$(strip $(5)) \
 	    SPEF=$(strip $(6)) SDC=$(strip $(7)) \
-	    OUT_FILE=$(1)/timing/$(2)_$(3)_$(4).txt)
+	    OUT_FILE=$(1)/reports/timing/$(2)_$(3)_$(4).txt)
 
 ECO_RUNS = func_SS shift_SS func_FF shift_FF
 
@@ -58,12 +58,12 @@ eco_table = { printf "%-8s %-6s %-4s %10s %12s %10s %11s %9s %8s\n" \
 	  for run in $(foreach state,before after,$(addprefix $(state)_,$(ECO_RUNS))); do \
 	    awk '{value[$$1] = $$2} END {printf "%-8s %-6s %-4s %10s %12s %10s %11s %9s %8s\n", \
 	        value["state"], value["mode"], value["corner"], value["setup_ws_ps"], value["setup_tns_ps"], \
-	        value["hold_ws_ps"], value["hold_tns_ps"], value["slew_ps"], value["cap_ff"]}' $(1)/timing/$$run.txt; \
-	  done; } > $(1)/timing.rpt && cat $(1)/timing.rpt && \
+	        value["hold_ws_ps"], value["hold_tns_ps"], value["slew_ps"], value["cap_ff"]}' $(1)/reports/timing/$$run.txt; \
+	  done; } > $(1)/reports/timing.rpt && cat $(1)/reports/timing.rpt && \
 	for run in $(addprefix after_,$(ECO_RUNS)); do \
 	    awk -v run=$$run '{value[$$1] = $$2} END {if (value["setup_ws_ps"] < 0 || value["hold_ws_ps"] < 0 || \
 	        value["slew_failing"] > 0 || value["cap_failing"] > 0) {print "eco timing: " run " fails"; exit 1}}' \
-	        $(1)/timing/$$run.txt || exit 1; \
+	        $(1)/reports/timing/$$run.txt || exit 1; \
 	done
 
 # ============================================================================
@@ -85,16 +85,16 @@ $(TILE_ECO)/final.odb: $(TILE_ECO)/eco.sha256
 $(TILE_ECO)/final/nbldpc_tile.gds: $(TILE_ECO)/final.odb flow/gds.py
 	$(call eco_stream,$(TILE_ECO)/final/nbldpc_tile.def,$@)
 
-$(TILE_ECO)/timing/before_%.txt: $(TILE_ECO)/final.odb eco/eco_timing.tcl
+$(TILE_ECO)/reports/timing/before_%.txt: $(TILE_ECO)/final.odb eco/eco_timing.tcl
 	$(call eco_timing,$(TILE_ECO),before,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)), \
 	    build/tile/final.odb,$(TILE_ECO)/before.spef,constraints/tile_$(word 1,$(subst _, ,$*)).sdc,$(TILE_SETTINGS))
 
-$(TILE_ECO)/timing/after_%.txt: $(TILE_ECO)/final.odb eco/eco_timing.tcl
+$(TILE_ECO)/reports/timing/after_%.txt: $(TILE_ECO)/final.odb eco/eco_timing.tcl
 	$(call eco_timing,$(TILE_ECO),after,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)), \
 	    $(TILE_ECO)/final.odb,$(TILE_ECO)/final/nbldpc_tile.spef,constraints/tile_$(word 1,$(subst _, ,$*)).sdc, \
 	    $(TILE_SETTINGS))
 
-$(TILE_ECO)/timing.rpt: $(foreach state,before after,$(addprefix $(TILE_ECO)/timing/$(state)_,$(addsuffix .txt,$(ECO_RUNS))))
+$(TILE_ECO)/reports/timing.rpt: $(foreach state,before after,$(addprefix $(TILE_ECO)/reports/timing/$(state)_,$(addsuffix .txt,$(ECO_RUNS))))
 	$(call eco_table,$(TILE_ECO))
 
 # Views for the array ECO. The LEF is the frozen tile's, once a LEF written
@@ -137,17 +137,17 @@ $(ARRAY_ECO)/final/nbldpc_array.gds: $(ARRAY_ECO)/final.odb $(TILE_ECO)/final/nb
 	    $(TILE_ECO)/final/nbldpc_tile.gds)
 
 # The frozen array before the change is timed with the tile ECO's views
-$(ARRAY_ECO)/timing/before_%.txt: $(ARRAY_ECO)/final.odb eco/eco_timing.tcl
+$(ARRAY_ECO)/reports/timing/before_%.txt: $(ARRAY_ECO)/final.odb eco/eco_timing.tcl
 	$(call eco_timing,$(ARRAY_ECO),before,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)), \
 	    build/array/final.odb,$(ARRAY_ECO)/before.spef,constraints/array_$(word 1,$(subst _, ,$*)).sdc, \
 	    $(ARRAY_ECO_SETTINGS))
 
-$(ARRAY_ECO)/timing/after_%.txt: $(ARRAY_ECO)/final.odb eco/eco_timing.tcl
+$(ARRAY_ECO)/reports/timing/after_%.txt: $(ARRAY_ECO)/final.odb eco/eco_timing.tcl
 	$(call eco_timing,$(ARRAY_ECO),after,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)), \
 	    $(ARRAY_ECO)/final.odb,$(ARRAY_ECO)/final/nbldpc_array.spef,constraints/array_$(word 1,$(subst _, ,$*)).sdc, \
 	    $(ARRAY_ECO_SETTINGS))
 
-$(ARRAY_ECO)/timing.rpt: $(foreach state,before after,$(addprefix $(ARRAY_ECO)/timing/$(state)_,$(addsuffix .txt,$(ECO_RUNS))))
+$(ARRAY_ECO)/reports/timing.rpt: $(foreach state,before after,$(addprefix $(ARRAY_ECO)/reports/timing/$(state)_,$(addsuffix .txt,$(ECO_RUNS))))
 	$(call eco_table,$(ARRAY_ECO))
 
 # ============================================================================
@@ -165,8 +165,8 @@ slvt-share-eco: $(TILE_ECO)/final.odb $(ARRAY_ECO)/final.odb
 
 # While the ECO changes no cell, its DEF is the frozen DEF byte for byte,
 # and sign-off's frozen check, which refuses a start equal to the final
-# layout, cannot run. This comparison stands in for it then.
+# layout, cannot run. This comparison of each ECO DEF and netlist with the
+# frozen ones stands in for it then, and fails on any difference.
 check-eco-unchanged: $(TILE_ECO)/final.odb $(ARRAY_ECO)/final.odb
-	cmp build/tile/final/nbldpc_tile.def $(TILE_ECO)/final/nbldpc_tile.def
-	cmp build/array/final/nbldpc_array.def $(ARRAY_ECO)/final/nbldpc_array.def
-	@echo "check-eco-unchanged: the tile and array ECO DEFs equal the frozen DEFs"
+	python3 scripts/eco_unchanged.py build/tile/final/nbldpc_tile $(TILE_ECO)/final/nbldpc_tile
+	python3 scripts/eco_unchanged.py build/array/final/nbldpc_array $(ARRAY_ECO)/final/nbldpc_array

@@ -17,9 +17,10 @@ run_hook constraints
 set_propagated_clock [all_clocks]
 
 set out_dir $::env(OUT_DIR)
-file mkdir $out_dir
-set report [open [stage_path eco rpt] w]
-set changes [open [stage_path eco changes] w]
+set report_dir [file join $::env(BUILD_DIR) reports]
+file mkdir $out_dir $report_dir
+set report [open $report_dir/eco.rpt w]
+set changes [open $report_dir/changes.rpt w]
 
 # ----------------------------------------------------------------------------
 # Cells of the updated kit
@@ -67,28 +68,37 @@ global_route -start_incremental
 set swapped [swap_banned $banned $dont_use]
 puts "eco: $swapped banned cells swapped to LVT"
 
-# Slew and load that the heavier wires break are mended at their drivers
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+# Slew and load that the heavier wires break are mended at their drivers.
+# The log gives what each repair sees. Slew repair works from its own wire
+# estimates and rule of wire length: run on the array with no pin failing,
+# it buffered 24 nets and cost 79 ps of setup. It therefore runs only where
+# the extracted wires break a limit.
+set slew_seen [sta::max_slew_violation_count]
+set load_seen [sta::max_capacitance_violation_count]
+puts "eco: slew repair sees $slew_seen slew and $load_seen load violations"
+if {$slew_seen || $load_seen} {
   repair_design
 }
 
 # Setup by sizes and buffers on the failing paths. Logic is not rebuilt
 # and no buffer of the frozen netlist is taken out, so that the netlist
 # keeps to the frozen logic.
-if {[worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_last_gasp
-}
+puts [format "eco: repair_timing -setup sees %.1f ps at SS" [worst_slack -max -corner slow]]
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_last_gasp
 
 # Hold stays at least where the frozen tile had it, up to the flow's own
-# 10 ps margin. Only the ends that the repairs above pushed under that
-# floor get delay, with scan_en free so that the shift paths are held as in
-# the flow.
+# 10 ps margin, with scan_en free so that the shift paths are held as in
+# the flow. The router's hold repair also pads ends that already meet that
+# margin narrowly (342 buffers in the tile), so it runs only once an end
+# has fallen under the floor.
 set hold_floor [expr {min(max([dict get $before hold], 0.0), 10.0)}]
-if {[worst_slack -min -corner fast] < $hold_floor} {
-  unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_en]
+set hold_seen [worst_slack -min -corner fast]
+puts [format "eco: hold repair sees %.1f ps at FF against a floor of %.1f ps" $hold_seen $hold_floor]
+if {$hold_seen < $hold_floor} {
   repair_timing -hold -hold_margin $hold_floor
-  set_case_analysis 0 [get_ports scan_en]
 }
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the changed cells
@@ -123,10 +133,10 @@ if {[llength $changed] || [llength $removed]} {
   puts "eco: $nets nets routed again"
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc [stage_path eco drc.rpt] -droute_end_iter 64
+  detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64
 } else {
   global_route -end_incremental
-  close [open [stage_path eco drc.rpt] w]
+  close [open $report_dir/drc.rpt w]
 }
 
 # ----------------------------------------------------------------------------
