@@ -144,9 +144,19 @@ module frame_dealer #(
     end
   end
 
+  // The checks wait until a reset has reached the unit, because gate-level
+  // runs start from any state. The register drives nothing but the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // From the first edge of a core reset the bus carries no beat
   always_ff @(posedge clk) begin
-    if ($past(!rst_n)) begin
+    if (checks_armed && $past(!rst_n)) begin
       dealer_bus_quiet_in_reset: assert (bus_valid === 1'b0)
         else $error("dealer_bus_quiet_in_reset: %m bus_valid high after a reset edge");
     end

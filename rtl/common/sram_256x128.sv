@@ -60,16 +60,30 @@ module sram_256x128 #(
   // Assertions
   // ==========================================================================
 
+  // The checks start once the first reset has ended. From a random start
+  // the units' pipelines that have no reset may still address a macro in
+  // that first reset. The registers drive nothing but the checks.
+  logic reset_seen   = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // rst_n is the units' reset and drives these checks alone. The units clear
   // their enables at its first edge and the request stage follows one cycle
   // later, so the macro is idle from its second edge on.
   always_ff @(posedge clk) begin
-    if (!rst_n && $past(!rst_n) && $past(!rst_n, 2)) begin
+    if (checks_armed && !rst_n && $past(!rst_n) && $past(!rst_n, 2)) begin
       macro_idle_in_reset: assert (ce_q === 1'b0)
         else $error("macro_idle_in_reset: %m accessed while its units are in reset");
     end
 
-    if (rst_n && ce_q && we_q) begin
+    if (rst_n && checks_armed && ce_q && we_q) begin
       macro_list_written: assert (nbldpc_pkg::list_valid(ram_wdata[nbldpc_pkg::LIST_W-1:0]))
         else $error("macro_list_written: %m wrote %h, which breaks the list rules",
                     ram_wdata[nbldpc_pkg::LIST_W-1:0]);

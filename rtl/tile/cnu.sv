@@ -290,10 +290,20 @@ module cnu
 
   assign forward_valid = read_return[2];
 
+  // The checks wait until a reset has reached the unit, because gate-level
+  // runs start from any state. The register drives nothing but the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A forward list is split over the two 128x64 memories, so it is checked
   // whole here
   always_ff @(posedge core_clk) begin
-    if (rst_n && fwd_ce && fwd_we) begin
+    if (rst_n && checks_armed && fwd_ce && fwd_we) begin
       forward_list_written: assert (list_valid(fwd_wdata))
         else $error("forward_list_written: %m wrote %h, which breaks the list rules", fwd_wdata);
     end

@@ -28,11 +28,21 @@ module cnu_arbiter #(
     end
   end
 
+  // The checks wait until a reset has reached the unit, because gate-level
+  // runs start from any state. The register drives nothing but the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A waiting requester is never passed over, so while it waits no other
   // requester is granted twice. Requesters above the last grant come before
   // the others, and in index order within each group.
   always_ff @(posedge clk) begin
-    if (rst_n && advance) begin
+    if (rst_n && checks_armed && advance) begin
       for (int waiting = 0; waiting < WIDTH; waiting++) begin
         for (int granted = 0; granted < WIDTH; granted++) begin
           if (request[waiting] && grant[granted] && waiting != granted) begin

@@ -296,10 +296,20 @@ module ecu
     end
   endfunction
 
+  // The checks wait until a reset has reached the unit, because gate-level
+  // runs start from any state. The register drives nothing but the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The slots hold between operations, and in the second cycle of an
   // operation every result entry not yet appended is absent with symbol 0.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       ecu_slots_held: assert (!$past(rst_n && !start && !running)
                               || (slot_llr === $past(slot_llr) && slot_sum === $past(slot_sum)))
         else $error("ecu_slots_held: %m sorter changed while not running");

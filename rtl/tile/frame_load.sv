@@ -91,10 +91,20 @@ module frame_load (
     end
   end
 
+  // The checks wait until a reset has reached the unit, because gate-level
+  // runs start from any state. The register drives nothing but the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every frame header finds a buffer, because the array deals a frame only
   // to a tile that shows frm_free
   always_ff @(posedge core_clk) begin
-    if (rst_n && header) begin
+    if (rst_n && checks_armed && header) begin
       frame_header_buffered: assert (load_ready)
         else $error("frame_header_buffered: %m header with no buffer, frame discarded");
     end

@@ -325,11 +325,21 @@ module sequencer
     return full[SYM_W-1:0];
   endfunction
 
+  // The checks wait until a reset has reached the unit, because gate-level
+  // runs start from any state. The register drives nothing but the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every inverse matches its coefficient, and is 0 for coefficient 0, also
   // after a reset. The entries are compared only in a cycle after one in
   // which they changed or the unit was in reset.
   always_ff @(posedge core_clk) begin
-    if (rst_n && ($past(!rst_n) || base_coef != $past(base_coef)
+    if (rst_n && checks_armed && ($past(!rst_n) || base_coef != $past(base_coef)
                   || base_coef_inv != $past(base_coef_inv))) begin
       for (int k = 0; k < BASE_ENTRIES; k++) begin
         sequencer_inverse_held: assert (coef[k] == '0 ? coef_inv[k] == '0
