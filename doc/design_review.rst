@@ -152,3 +152,33 @@ BENCH:RUN (see *Testbench runs*) and flow runs by their record in runs/.
      - Low
      - None needed. The budgets count from the mean clock arrival at the block's registers, as the integration notes state, and the chip's tree allows for the block's insertion, which the notes give. After the tree the worst output path has 121 ps of setup slack at SS.
      - Flat timing's output figures (run 15)
+   * - S6
+     - A source that drops one beat of a frame, or adds one, shifts every later frame against its reference, and every later decode counts as a failure or a miscorrection with nothing to show why, because frm_last and ref_last were never read.
+     - Medium
+     - Each link's last flag is compared with the beat count that the dealer and the reference FIFO keep. A disagreement sets STATUS bit 2 or 3 (sticky) and counts in FRM_LAST_ERRORS or REF_LAST_ERRORS. Framing still follows the count, and the host restarts the run after a core reset.
+     - array_tb:misframed, which failed on the RTL before the change
+   * - S7
+     - The hand-off held the same extraction three times under the names of the three corners, which suggests corner-specific parasitics that do not exist.
+     - Low
+     - One SPEF per level is handed over, and the integration notes say that the kit's single set of interconnect values serves every corner.
+     - make handoff in the full sign-off run
+   * - S8
+     - The CI entry point and the lint folder named the synthesis, layout, simulation and equivalence tools outside the tools folder.
+     - Low
+     - The check for installed tools is a make target in the tools folder, and the lint stamps have neutral names.
+     - CI run on the landing commit
+   * - S9
+     - Each DRC result covers one fifth of the die's 10 um windows, which the results did not state.
+     - Low
+     - The coverage stands beside every DRC result in the README and the integration notes, and further draws of the deck on the frozen tile and array are recorded.
+     - DRC draws of run 19 in the run records
+   * - S10
+     - A decode after a reset with BASE never written was unspecified, so no run could judge a tile that keeps its coefficient inverses through a reset.
+     - Low
+     - The interface states the outcome (every coefficient 0, every decision 0, converged after one iteration) and the model reproduces it. The outcome does not depend on the inverses, so the RTL assertion sequencer_inverse_held checks them after every reset.
+     - array_tb:unwritten_base, which failed on a copy that keeps BASE through a reset; the assertion failed on a copy that keeps the inverses
+   * - S11
+     - Nine of the array's surviving mutants were argued unobservable at the ports, but nothing checked the invariants that the arguments rest on.
+     - Low
+     - Fifteen RTL assertions check those invariants in every run of both benches, each seen to fail once on a copy of the RTL that breaks it (Testbench runs, section 6).
+     - Every array and tile bench run

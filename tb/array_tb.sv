@@ -1836,11 +1836,11 @@ module array_tb;
   endtask
 
   // Every tile decodes two frames that the bench makes and that fail at
-  // MAX_ITER 1. The first becomes HOLD and the second WAIT, and releases
+  // MAX_ITER 2. The first becomes HOLD and the second WAIT, and releases
   // then send the second's capture record.
   localparam int GENERATED_FRAMES = 16;
   localparam int GENERATED_SEED   = 11;
-  localparam int GENERATED_LIMIT  = 1;
+  localparam int GENERATED_LIMIT  = 2;
 
   task automatic hold_and_wait_everywhere();
     int failing [$];
