@@ -10,8 +10,13 @@ Decoder array integration notes
 ================
 
 The array is handed over as one hardened block, ``nbldpc_array``, with the
-eight tiles inside it. ``make handoff`` builds the views below for each level
-from the routed databases, into ``build/handoff/LEVEL/``. Each Liberty view
+eight tiles inside it, in two sets. The frozen set is made on the installed
+ASAP7 platform. The ECO set is made on the updated kit copy that ``make
+kit-update`` builds (*Kit update*, section 1), from the ECO databases. The
+ECO changed no cell, so both sets hold the same layout, and they differ in
+their timing views, SPEF and cell libraries. ``make handoff SET=frozen`` and
+``make handoff SET=eco`` build the views below for each level, into
+``build/handoff/SET/LEVEL/``. Each Liberty view
 is written in a session of its own with one corner loaded, from the
 functional constraints without their input driving cells, so that the fast
 view keeps its own clock-to-output delays.
@@ -67,9 +72,15 @@ M9 mesh over the whole die, fed from the chip grid above.
 Budgets count from the mean clock arrival at the block's registers. The
 chip's paths to and from the block must meet them, so the chip's clock tree
 must reach the ``core_clk`` pin earlier than its own registers by the
-block's insertion delay. On the flat timing of run 15 the ``core_clk``
-registers of both levels are reached 562 to 640 ps after the pin at SS and
-351 to 401 ps after it at FF.
+block's insertion delay. The table gives the arrival at the ``core_clk``
+registers of both levels after the pin, from the flat timing of run 20.
+
+===========  ==================  ==================
+Set          SS                  FF
+===========  ==================  ==================
+Frozen       571 to 650 ps       368 to 415 ps
+ECO          584 to 669 ps       377 to 427 ps
+===========  ==================  ==================
 
 ======================================  ===========  ===========
 Ports                                   Input        Output
@@ -85,10 +96,12 @@ Every input is characterized with a BUFx4_ASAP7_75t_R driver and every output
 with a 4 fF load. The link protocols, the reference contract and the
 register map are specified in *Thornaby-NBLDPC ports, records and registers*.
 
-5 Open items
-============
+5 Sign-off status
+=================
 
-The block's sign-off verdict is OPEN on one item, the share of mutants that
-its benches catch (21 of 30 against 26), whose survivors cannot show at a
-port. Every timing, layout, deck and function check passed. The README and
-``signoff/pending`` give the figure.
+The sign-off verdicts and the open items of each set are given in the
+release notes, and each open item stands in ``signoff/pending`` with its
+figure. DRC runs on a draw of one fifth of the die's 10 um windows (602 of
+3,008 for the array, 71 of 352 for the tile), and further draws of the tile
+covered at least 132 of its windows without a marker outside the stock
+rules. The rest of the die is not checked by the deck.

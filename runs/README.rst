@@ -35,6 +35,20 @@ Run  Level and stage reached         Commit     Instances     WNS (ps)  TNS (ps)
 16   Flat timing, both levels        b21faa9    454,462       0 (+68)   0         0 (+6.9)   .         .      .            flat_checks
 17   make signoff: tile whole run    cee3430    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        full_signoff
 17   make signoff: array whole run   cee3430    24,966        0 (+89)   0         0 (+7.7)   0         0      3,719        full_signoff
+18   Array route, framing check      6f4d742    24,689        0 (+87)   0         0 (+8.4)   0         .      3,771        array_framing
+19   DRC draws, tile and array       6f4d742    .             .         .         .          .         0      .            drc_draws
+E1   Tile frozen on updated kit      37cb8a3    53,687        0 (+114)  0         0 (+8.4)   0         .      7,514        eco_tile
+E2   Tile ECO stage and sign-off     37cb8a3    53,687        0 (+114)  0         0 (+8.4)   0         0      7,514        eco_tile
+E3   Array frozen, installed kit     37cb8a3    24,689        0 (+87)   0         0 (+8.4)   0         .      3,771        eco_array
+E4   Array frozen on updated kit     37cb8a3    24,689        0 (+82)   0         0 (+9.0)   0         .      3,771        eco_array
+E5   Array ECO stage and sign-off    37cb8a3    24,689        0 (+82)   0         0 (+9.0)   0         .      3,771        eco_array
+E6   Flat timing, frozen and ECO     37cb8a3    .             0 (+63)   0         0 (+6.9)   .         .      .            eco_array
+20   make signoff: tile whole run    e5d7348    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        release
+20   make signoff: own checks, both  e5d7348    .             0 (+76)   0         0 (+6.9)   .         .      .            release
+21   Array whole run again           e5d7348    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release
+21   tile_eco whole run, --record    5131723    53,687        0 (+114)  0         0 (+8.4)   0         0      7,514        release
+21   array_eco whole run, --record   5131723    24,689        0 (+82)   0         0 (+9.0)   0         .      3,771        release
+22   Gate simulation and mutants     d44391d    .             .         .         .          .         .      .            release
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.

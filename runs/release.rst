@@ -1,0 +1,116 @@
+.. ===========================================================================
+.. release.rst : runs 20 to 22, the release sign-off
+.. ===========================================================================
+
+=======================================
+Runs 20 to 22: sign-off of release 1.0
+=======================================
+
+1 Runs
+======
+
+Run 20 is ``make signoff`` from a clean clone of commit e5d7348, with seven
+sign-off cores for each configuration and eight router threads::
+
+    git clone /path/to/repository release && cd release
+    make signoff SIGNOFF_CORES=7
+
+It built the frozen tile and array, the kit update and both ECOs from the
+committed files, ran the own checks of both sets, and ran the sign-off
+command on the four configurations, tile and tile_eco side by side and then
+array and array_eco side by side.
+
+Two of its four sign-off runs were lost to faults outside the design, and
+were made again as run 21:
+
+* While stopping another run on the same machine, a process pattern that
+  named the folder ``build/signoff/tile_eco/`` also matched the clone's
+  tile_eco run and stopped its extraction, so its timing checks ended in
+  ERROR. That run was then stopped.
+* The array and array_eco runs were killed by the kernel for want of memory
+  about 20 minutes in, while the own checks and two other sign-off runs
+  shared the machine (2 GB left at the worst point). Neither wrote a
+  verdict.
+
+Run 21 ran the lost configurations alone or in pairs, each whole. The
+array ran again in the clone of run 20 (five cores). tile_eco and array_eco,
+whose first whole runs must write their figures to ``runs/signoff.csv``,
+ran with ``--record`` on the working copy at commit 5131723, whose design,
+constraints, scripts and configurations equal e5d7348's::
+
+    signoff run signoff/array.toml -j 5 --out build/signoff/array
+    signoff run signoff/tile_eco.toml -j 4 --record --out build/signoff/tile_eco
+    signoff run signoff/array_eco.toml -j 5 --record --out build/signoff/array_eco
+
+Run 21's array run failed gate simulation. From a random start state the
+new RTL assertions (commit f6bd02c) fired before any reset had reached the
+tiles. Commit 7a459f9 makes each unit's checks wait for a reset, and run 22
+ran the gate simulation of both levels again on it, together with the
+array's mutants check on the restored capture_replay (commit d44391d) and
+the tile's release bars::
+
+    signoff run signoff/array.toml -j 3 --only gatesim --out build/signoff/lead.array.gatesim
+    signoff run signoff/tile.toml -j 3 --only gatesim --out build/signoff/lead.tile.gatesim
+    signoff run signoff/array.toml -j 6 --only mutants --out build/signoff/lead.array.mutants
+    signoff run signoff/tile.toml -j 2 --release --out build/signoff/tile.release
+
+2 Results
+=========
+
+The table below gives the verdict of each configuration in the run that
+judged it whole, and what it left open.
+
+==========  ======  =======  ==============  ====================================================
+Level       Run     Commit   Verdict         Open or failed
+==========  ======  =======  ==============  ====================================================
+tile        20      e5d7348  SIGNOFF PASS    nothing
+tile_eco    21      5131723  SIGNOFF OPEN    frozen (tool row)
+array       21      e5d7348  SIGNOFF FAIL    gatesim, record; mutants open (20 of 30)
+array_eco   21      5131723  not finished    (still running when this was written)
+==========  ======  =======  ==============  ====================================================
+
+Run 20's figures of the tile equal run 17's (setup +120.1 ps at SS, hold
++7.8 ps at FF, drop 0.89%, 65.08 mW, mutants 26 of 30 and 19 of 20), since
+its RTL changed only in assertions and its netlist and layout are the same
+bytes. The tile ECO on the updated kit gave setup +114.4 ps, hold +8.4 ps,
+drop 0.92% and 65.28 mW. Its only open check is the frozen comparison::
+
+    OPEN  frozen       0 of 1 items passed, 20 s
+    SIGNOFF OPEN tile_eco (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks of run 20 passed on both sets: scan shift through every
+chain, the four-state runs, flat timing and skew, the targets, banned
+cells of the ECO netlists, the ECO layouts against the frozen ones, and
+both sets of hand-off views. Flat timing gave:
+
+==================  ==========  =========  ===================  =========================
+Set                 Setup (ps)  Hold (ps)  core_clk skew (ps)   Insertion, SS and FF (ps)
+==================  ==========  =========  ===================  =========================
+Frozen, installed   +75.7       +6.9       79.1                 571 to 650, 368 to 415
+ECO, updated kit    +62.5       +7.5       84.4                 584 to 669, 377 to 427
+==================  ==========  =========  ===================  =========================
+
+Run 22 gave these results on the later commits:
+
+* Gate simulation passed on both levels at commit 7a459f9 (24 of 24 runs
+  of the array, and the tile's runs), where run 21's array had failed
+  every run with ``forward_list_written`` firing before the first reset.
+* The array's mutants check caught 21 of 30 with capture_replay at
+  MAX_ITER 2 (commit d44391d), against 20 in run 21. The nine survivors are
+  those of run 17, each answered in *Testbench runs*, section 6::
+
+      OPEN  mutants      1 of 2 items passed, 1057 s
+              fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+              note: survivors were not tried for differences that no output uses: the design is too large
+
+* The tile run with the release bars had not finished when this was written.
+
+3 Not run or not met
+====================
+
+No whole run of the array or the array ECO was made on commit 7a459f9 or
+later, so their verdicts rest on run 21 and the checks of run 22. The
+array ECO's run 21 judged a mix: its RTL files changed to the 7a459f9
+guards during the run, and its bench was the one before d44391d.
+
+
