@@ -12,9 +12,9 @@ array,max_delays_ns,1.176
 array,period_ns,1.176
 array,power_mw,527.785
 array,setup_slack_ns,0.088985
-array,synth_cells,14318
+array,synth_cells,14617
 array,timed_endpoints,29396
-array,wire_length_um,419410
+array,wire_length_um,428951
 tile,bench_elementary_units,4
 tile,bench_iteration_cycles,4663
 tile,cell_area_um2,7513.89
