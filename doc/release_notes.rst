@@ -52,7 +52,10 @@ tile        20           SIGNOFF PASS    nothing
 tile_eco    21           SIGNOFF OPEN    frozen (tool row)
 array       21, 22       SIGNOFF FAIL    gatesim and record in run 21, both passed in
                                          run 22; mutants open (tool row)
-array_eco   21, 22       not finished    run 21 still running when this was written
+array_eco   21, 22       SIGNOFF FAIL    gatesim, mutants and levels in run 21; gatesim
+                                         and mutants as for the array in run 22; levels
+                                         needs a tile ECO run on the 7a459f9 RTL; frozen
+                                         open (tool row)
 ==========  ===========  ==============  =============================================
 
 Only the tile is signed off. The array and the array ECO were not judged

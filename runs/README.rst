@@ -47,7 +47,7 @@ E6   Flat timing, frozen and ECO     37cb8a3    .             0 (+63)   0       
 20   make signoff: own checks, both  e5d7348    .             0 (+76)   0         0 (+6.9)   .         .      .            release
 21   Array whole run again           e5d7348    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release
 21   tile_eco whole run, --record    5131723    53,687        0 (+114)  0         0 (+8.4)   0         0      7,514        release
-21   array_eco whole run, --record   5131723    24,689        0 (+82)   0         0 (+9.0)   0         .      3,771        release
+21   array_eco whole run, --record   5131723    24,689        0 (+82)   0         0 (+9.0)   0         0      3,771        release
 22   Gate simulation and mutants     d44391d    .             .         .         .          .         .      .            release
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 

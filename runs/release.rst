@@ -66,7 +66,7 @@ Level       Run     Commit   Verdict         Open or failed
 tile        20      e5d7348  SIGNOFF PASS    nothing
 tile_eco    21      5131723  SIGNOFF OPEN    frozen (tool row)
 array       21      e5d7348  SIGNOFF FAIL    gatesim, record; mutants open (20 of 30)
-array_eco   21      5131723  not finished    (still running when this was written)
+array_eco   21      5131723  SIGNOFF FAIL    gatesim, mutants, levels; frozen open
 ==========  ======  =======  ==============  ====================================================
 
 Run 20's figures of the tile equal run 17's (setup +120.1 ps at SS, hold
@@ -112,5 +112,18 @@ No whole run of the array or the array ECO was made on commit 7a459f9 or
 later, so their verdicts rest on run 21 and the checks of run 22. The
 array ECO's run 21 judged a mix: its RTL files changed to the 7a459f9
 guards during the run, and its bench was the one before d44391d.
+It failed gate simulation for the cause that run 22 mended, mutants with
+20 of 30 caught before its pending row existed, and levels, because the
+tile ECO's run 21 is older than the 7a459f9 RTL::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail nbldpc_tile: build/signoff/tile_eco/report.json says OPEN, but changed since: rtl/common/sram_128x64.sv, ...
+    SIGNOFF FAIL array_eco (not signed off): 26 passed; failed: mutants, gatesim, levels; open: frozen
+
+Its other checks passed on the updated kit, among them setup +82.1 ps,
+hold +9.0 ps, drop 1.23% and 1.52% with the tile ECO's 65.28 mW, DRC on
+602 of 3,008 windows and LVS. The array's run 21 gave setup +86.7 ps, hold
++8.4 ps, drop 1.23% and 1.52%, 527.9 mW, DRC and LVS, levels against the
+tile's run 20, and coverage of 99.9% of lines and 99.6% of branches.
 
 

@@ -15,6 +15,22 @@ array,setup_slack_ns,0.088985
 array,synth_cells,14617
 array,timed_endpoints,29396
 array,wire_length_um,428951
+array_eco,bench_elementary_units,4
+array_eco,bench_iteration_cycles,4751
+array_eco,cell_area_um2,3770.75
+array_eco,core_area_um2,296284
+array_eco,die_area_um2,298990
+array_eco,excepted_endpoints,284
+array_eco,exceptions,8
+array_eco,hold_slack_ns,0.009047
+array_eco,iteration_work,19004
+array_eco,max_delays_ns,1.176
+array_eco,period_ns,1.176
+array_eco,power_mw,529.688
+array_eco,setup_slack_ns,0.082129
+array_eco,synth_cells,14617
+array_eco,timed_endpoints,29668
+array_eco,wire_length_um,428951
 tile,bench_elementary_units,4
 tile,bench_iteration_cycles,4663
 tile,cell_area_um2,7513.89
