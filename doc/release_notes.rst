@@ -97,5 +97,7 @@ Other limits of this release:
 ==============
 
 ``signoff run --release`` applies the release bars and allows nothing open.
-Of the four configurations only the tile has nothing pending. Its run with the release bars had not finished when this was written.
+Of the four configurations only the tile has nothing pending. Its run with
+the release bars, on commit 8832217 with the release commit's RTL, gave
+SIGNOFF PASS (run 22).
 The others were not run with the release bars, since each has open items.

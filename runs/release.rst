@@ -103,7 +103,12 @@ Run 22 gave these results on the later commits:
               fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
               note: survivors were not tried for differences that no output uses: the design is too large
 
-* The tile run with the release bars had not finished when this was written.
+* The tile's run with the release bars, whose first attempt a memory guard
+  stopped after five minutes, was made again alone at commit 8832217, on
+  the 7a459f9 RTL, and gave SIGNOFF PASS with all 29 checks passed::
+
+      signoff run signoff/tile.toml -j 12 --release --out build/signoff/tile.release
+      SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 3 Not run or not met
 ====================
