@@ -199,8 +199,9 @@ own_checks = { $(MAKE) SET=$(1) scan-shift || echo "$(1) scan shift" >> $(SIGNOF
 
 # The frozen and the ECO configuration of a level run side by side, the
 # tiles first, since each array run reads its tile's power from the tile's
-# report. The own checks run beside the arrays. SIGNOFF_CORES is the share
-# of each run.
+# report. The own checks run alone between the two pairs: flat timing
+# loads both levels' netlists, and beside the two array runs the machine
+# ran out of memory (run 20). SIGNOFF_CORES is the share of each run.
 signoff:
 	@if [ "$$CI" = "true" ]; then echo "signoff: the full sign-off does not run in CI"; exit 1; fi
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED)
@@ -213,8 +214,8 @@ signoff:
 	$(MAKE) check-eco-unchanged || echo "ECO layouts against the frozen ones" >> $(SIGNOFF_FAILED)
 	$(MAKE) four-state || echo "four-state runs" >> $(SIGNOFF_FAILED)
 	{ $(call signoff_level,tile); } & { $(call signoff_level,tile_eco); } & wait
-	{ $(call signoff_level,array); } & { $(call signoff_level,array_eco); } & \
-	    { $(call own_checks,frozen); $(call own_checks,eco); } & wait
+	$(call own_checks,frozen); $(call own_checks,eco)
+	{ $(call signoff_level,array); } & { $(call signoff_level,array_eco); } & wait
 	@for set in frozen eco; do grep -E "^(chain|SCAN|[a-z]+_(SS|FF) |[0-9]+ passed)" $(SIGNOFF_LOGS)/own_$$set.log | \
 	    sed "s/^/$$set  /"; done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; sed "s/^/  /" $(SIGNOFF_FAILED); exit 1; fi
