@@ -73,7 +73,8 @@ Budgets count from the mean clock arrival at the block's registers. The
 chip's paths to and from the block must meet them, so the chip's clock tree
 must reach the ``core_clk`` pin earlier than its own registers by the
 block's insertion delay. The table gives the arrival at the ``core_clk``
-registers of both levels after the pin, from the flat timing of run 20.
+registers of both levels after the pin, from the flat timing of runs 20
+and 23, which gave the same figures.
 
 ===========  ==================  ==================
 Set          SS                  FF

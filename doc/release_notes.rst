@@ -11,14 +11,12 @@ Thornaby-NBLDPC decoder array, release 1.0
 
 Release 1.0 is the decoder array of eight hardened tiles under its top, in
 ASAP7 at 850 MHz at SS, as frozen and as re-closed by ECO on the kit update.
-The release commit is 7a459f9, the frozen point: its RTL, constraints and
-layout scripts build the frozen databases, and they do not change after it.
-``make signoff`` from a clean checkout was run once, at commit e5d7348
-(run 20, ``runs/release.rst``). The release commit differs from e5d7348 in
-simulation-only RTL assertion guards, the ECO stage's logging, the unit
-benches and one run of the array bench (capture_replay), and both netlists
-and the DEFs of all four databases are byte for byte the same. The configurations that
-run 20 lost or that these changes touch were run again (runs 21 and 22).
+The release commit is 2253c25, on which ``make signoff`` was run from a
+clean checkout (run 23, ``runs/release.rst``). Its RTL, constraints and
+layout scripts are those of the frozen point, commit 7a459f9, which build
+the frozen databases and do not change after it. Run 23 built both
+netlists and the DEFs of all four databases byte for byte as the earlier
+runs 20 to 22 did.
 
 2 Contents
 ==========
@@ -43,24 +41,21 @@ layouts. Their timing views, SPEF and GDS are made from the updated kit.
 3 Sign-off
 ==========
 
-The table gives the verdict of each sign-off configuration.
+The table gives the verdict of each sign-off configuration in run 23.
 
-==========  ===========  ==============  =============================================
-Level       Run          Verdict         Open or failed
-==========  ===========  ==============  =============================================
-tile        20           SIGNOFF PASS    nothing
-tile_eco    21           SIGNOFF OPEN    frozen (tool row)
-array       21, 22       SIGNOFF FAIL    gatesim and record in run 21, both passed in
-                                         run 22; mutants open (tool row)
-array_eco   21, 22       SIGNOFF FAIL    gatesim, mutants and levels in run 21; gatesim
-                                         and mutants as for the array in run 22; levels
-                                         needs a tile ECO run on the 7a459f9 RTL; frozen
-                                         open (tool row)
-==========  ===========  ==============  =============================================
+==========  ==============  =============================================
+Level       Verdict         Open
+==========  ==============  =============================================
+tile        SIGNOFF PASS    nothing
+tile_eco    SIGNOFF OPEN    frozen (tool row)
+array       SIGNOFF OPEN    mutants (tool row)
+array_eco   SIGNOFF OPEN    mutants and frozen (tool rows), and levels,
+                            which takes the tile ECO's OPEN as open
+==========  ==============  =============================================
 
-Only the tile is signed off. The array and the array ECO were not judged
-whole on the release commit: their gate simulation and record figures were
-mended after run 21 and checked alone in run 22.
+The tile is signed off. The array and both ECO configurations are open only
+on rows whose cause is the sign-off command's, each with an own check that
+stands in. Every own check passed on both sets.
 
 4 Open items
 ============
@@ -70,12 +65,11 @@ Each open item below stands in ``signoff/pending`` with its figure.
 =================  ==============================================================================
 Item               Figure and cause
 =================  ==============================================================================
-array:mutants      21 of 30 caught against 26 (run 22). The command's proofs for survivors that
-                   change no output were not tried on the array ("the design is too large").
+array:mutants      21 of 30 caught against 26 (runs 22 and 23). The command's proofs for survivors
+                   that change no output were not tried on the array ("the design is too large").
                    Every survivor fails an RTL assertion or rests on an invariant that an RTL
                    assertion checks in every bench run (*Testbench runs*, section 6).
-array_eco:mutants  The same design and bench as the array, 20 of 30 in run 21 before
-                   capture_replay was restored.
+array_eco:mutants  The same design and bench as the array, 21 of 30 in run 23.
 tile_eco:frozen    The ECO changed no cell, so its DEF equals the frozen DEF, and the check
                    refuses a start equal to the final layout. make check-eco-unchanged stands in.
 array_eco:frozen   As for tile_eco.
@@ -84,12 +78,11 @@ array_eco:frozen   As for tile_eco.
 Other limits of this release:
 
 * DRC checks a draw of one fifth of each die's 10 um windows; further draws
-  of the tile covered 132 of its 352 windows, and no further draw of the
-  array finished.
+  of the tile covered 132 of its 352 windows (run 19).
 * The tile holds 53,687 instances against the specification's estimate of
   28,000, at the least unit count the plan accepts.
-* The array bench takes about 30 to 35 s of its 40 s budget on a loaded
-  machine.
+* The array bench took 36.7 s of its 40 s budget in run 23, beside another
+  array run (29.0 s in run 21).
 * The ECO changed no cell, so its repair steps have been exercised only on
   planted faults (*Runs E1 and E2*).
 

@@ -49,6 +49,11 @@ E6   Flat timing, frozen and ECO     37cb8a3    .             0 (+63)   0       
 21   tile_eco whole run, --record    5131723    53,687        0 (+114)  0         0 (+8.4)   0         0      7,514        release
 21   array_eco whole run, --record   5131723    24,689        0 (+82)   0         0 (+9.0)   0         0      3,771        release
 22   Gate simulation and mutants     d44391d    .             .         .         .          .         .      .            release
+23   make signoff: tile whole run    2253c25    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        release
+23   make signoff: tile_eco          2253c25    53,687        0 (+114)  0         0 (+8.4)   0         0      7,514        release
+23   make signoff: own checks, both  2253c25    .             0 (+63)   0         0 (+6.9)   .         .      .            release
+23   make signoff: array whole run   2253c25    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release
+23   make signoff: array_eco         2253c25    24,689        0 (+82)   0         0 (+9.0)   0         0      3,771        release
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.

@@ -1,13 +1,117 @@
 .. ===========================================================================
-.. release.rst : runs 20 to 22, the release sign-off
+.. release.rst : runs 20 to 23, the release sign-off
 .. ===========================================================================
 
 =======================================
-Runs 20 to 22: sign-off of release 1.0
+Runs 20 to 23: sign-off of release 1.0
 =======================================
 
-1 Runs
-======
+1 Run 23, the release run
+=========================
+
+Run 23 is ``make signoff`` from a clean clone of commit 2253c25, with seven
+sign-off cores for each configuration and eight router threads::
+
+    git clone /path/to/repository release && cd release
+    make signoff SIGNOFF_CORES=7
+
+It synthesized both levels, built the frozen tile and array, the kit update
+and both ECOs from the committed files, ran the four-state runs, the whole
+sign-off of tile and tile_eco side by side, the own checks of both sets, and
+then the whole sign-off of array and array_eco side by side. Every
+synthesized netlist and every final DEF came out byte for byte as in runs 20
+to 22 (tile netlist c83fac5e, array netlist 122ee7b3, tile DEF e34819b0,
+array DEF 28291153, the ECO DEFs equal to the frozen ones).
+
+=======================  ==============  ===========
+Step                     Started         Minutes
+=======================  ==============  ===========
+Builds and four-state    17:43           9
+tile and tile_eco        17:52           25
+Own checks, both sets    18:17           4
+array and array_eco      18:21           84
+=======================  ==============  ===========
+
+The whole run took 122 minutes. Array DRC took 5,035 s of it on 602
+windows. The memory in use peaked at 46.5 GB of 47 GB ten minutes after
+the two array runs started, with 1.8 GB left, and no process was stopped.
+The clone has no copy of the locked limits beside it, so the lock check gave
+N/A; the limits it holds are the locked ones, which CI compares.
+
+2 Results of run 23
+===================
+
+The table gives each configuration's verdict. Every item left open is a
+'tool:' row of ``signoff/pending``.
+
+==========  ==============  ===================================================================
+Level       Verdict         Open
+==========  ==============  ===================================================================
+tile        SIGNOFF PASS    nothing (28 passed)
+tile_eco    SIGNOFF OPEN    frozen (28 passed)
+array       SIGNOFF OPEN    mutants, 21 of 30 caught (28 passed)
+array_eco   SIGNOFF OPEN    mutants as for the array, frozen, and levels, which takes the tile
+                            ECO's OPEN verdict as open (27 passed)
+==========  ==============  ===================================================================
+
+The verdict lines were::
+
+    SIGNOFF PASS tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN tile_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN array (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN array_eco (not signed off): 27 passed; open: mutants, frozen, levels; not applicable: lock, antenna, rebuilt, faults
+
+The array's mutants check and the array ECO's levels check read::
+
+    OPEN  mutants      1 of 2 items passed, 3081 s
+            fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail nbldpc_tile: build/signoff/tile_eco/report.json says OPEN [open: listed at the block's level]
+
+The nine survivors of the full draw are those of runs 17 and 22, each
+answered in *Testbench runs*, section 6. The control draw caught 16 of 20
+(80%, bar 70%). The frozen checks of both ECO configurations stopped as in
+run 21 ("frozen.start is the final layout itself"), since each ECO DEF
+equals its frozen DEF.
+
+The table gives the main figures of each configuration.
+
+==========================  ==============  ==============  ==============  ==============
+Figure                      tile            tile_eco        array           array_eco
+==========================  ==============  ==============  ==============  ==============
+Setup, func, SS             +120.1 ps       +114.4 ps       +86.7 ps        +82.1 ps
+Hold, FF                    +7.8 ps         +8.4 ps         +8.4 ps         +9.0 ps
+IR drop, VDD and VSS        0.89%, 0.76%    0.92%, 0.78%    1.23%, 1.52%    1.23%, 1.52%
+Power                       65.08 mW        65.28 mW        527.9 mW        529.7 mW
+Mutants, all and control    26/30, 19/20    26/30, 19/20    21/30, 16/20    21/30, 16/20
+Gate simulation runs        16 of 16        16 of 16        24 of 24        24 of 24
+Line coverage               100%            100%            99.9%           99.9%
+DRC windows                 71 of 352       71 of 352       602 of 3,008    602 of 3,008
+Bench, all runs             13.8 s          14.0 s          36.7 s          34.7 s
+==========================  ==============  ==============  ==============  ==============
+
+The bench times are the sum of the runs' walltimes on the shared machine.
+The array's 36.7 s, against 29.0 s in run 21, is close to the 40 s
+that the sign-off command allows for all runs together.
+
+The own checks passed on both sets: scan shift through every chain, the
+four-state runs, flat timing and skew, the targets, banned cells of the ECO
+netlists (0 in each), the ECO layouts against the frozen ones, and both
+sets of hand-off views. Flat timing gave:
+
+==================  ==========  =========  ===================  =========================
+Set                 Setup (ps)  Hold (ps)  core_clk skew (ps)   Insertion, SS and FF (ps)
+==================  ==========  =========  ===================  =========================
+Frozen, installed   +75.7       +6.9       79.1                 571 to 650, 368 to 415
+ECO, updated kit    +62.5       +7.5       84.4                 584 to 669, 377 to 427
+==================  ==========  =========  ===================  =========================
+
+``make signoff`` ended with exit status 2, as it must while a verdict is
+not SIGNOFF PASS, and listed the three OPEN verdicts as its failed steps.
+
+3 Runs 20 to 22
+===============
 
 Run 20 is ``make signoff`` from a clean clone of commit e5d7348, with seven
 sign-off cores for each configuration and eight router threads::
@@ -54,8 +158,7 @@ the tile's release bars::
     signoff run signoff/array.toml -j 6 --only mutants --out build/signoff/lead.array.mutants
     signoff run signoff/tile.toml -j 2 --release --out build/signoff/tile.release
 
-2 Results
-=========
+Results of runs 20 to 22:
 
 The table below gives the verdict of each configuration in the run that
 judged it whole, and what it left open.
@@ -110,13 +213,9 @@ Run 22 gave these results on the later commits:
       signoff run signoff/tile.toml -j 12 --release --out build/signoff/tile.release
       SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-3 Not run or not met
-====================
-
-No whole run of the array or the array ECO was made on commit 7a459f9 or
-later, so their verdicts rest on run 21 and the checks of run 22. The
-array ECO's run 21 judged a mix: its RTL files changed to the 7a459f9
-guards during the run, and its bench was the one before d44391d.
+Before run 23, no whole run of the array or the array ECO had been made
+on commit 7a459f9 or later. The array ECO's run 21 judged a mix: its RTL files changed to the
+7a459f9 guards during the run, and its bench was the one before d44391d.
 It failed gate simulation for the cause that run 22 mended, mutants with
 20 of 30 caught before its pending row existed, and levels, because the
 tile ECO's run 21 is older than the 7a459f9 RTL::
@@ -131,4 +230,18 @@ hold +9.0 ps, drop 1.23% and 1.52% with the tile ECO's 65.28 mW, DRC on
 +8.4 ps, drop 1.23% and 1.52%, 527.9 mW, DRC and LVS, levels against the
 tile's run 20, and coverage of 99.9% of lines and 99.6% of branches.
 
+4 Not run or not met
+====================
 
+* Only the tile is signed off. The array and both ECO configurations are
+  OPEN on 'tool:' rows alone: the array's mutants (the command's proofs
+  were not tried on the array) and the ECO configurations' frozen check
+  (it refuses a layout equal to its start). ``make check-eco-unchanged``
+  and the RTL assertions of *Testbench runs*, section 6, stand in.
+* No run with the release bars was made on the array or the ECO
+  configurations, since each has open items.
+* The array bench took 36.7 s of its 40 s in run 23, with two array runs
+  on the machine.
+* DRC checks a draw of one fifth of each die's windows (71 of 352 for the
+  tile, 602 of 3,008 for the array).
+* The lock check was N/A in the clone, which has no lock beside it.
