@@ -54,6 +54,7 @@ E6   Flat timing, frozen and ECO     37cb8a3    .             0 (+63)   0       
 23   make signoff: own checks, both  2253c25    .             0 (+63)   0         0 (+6.9)   .         .      .            release
 23   make signoff: array whole run   2253c25    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release
 23   make signoff: array_eco         2253c25    24,689        0 (+82)   0         0 (+9.0)   0         0      3,771        release
+24   Array bench trial, phases       0f6ddc6    .             .         .         .          .         .      .            release
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.

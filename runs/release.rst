@@ -230,7 +230,27 @@ hold +9.0 ps, drop 1.23% and 1.52% with the tile ECO's 65.28 mW, DRC on
 +8.4 ps, drop 1.23% and 1.52%, 527.9 mW, DRC and LVS, levels against the
 tile's run 20, and coverage of 99.9% of lines and 99.6% of branches.
 
-4 Not run or not met
+4 Run 24, a trial of a shorter array bench
+==========================================
+
+Run 24 looked for cycles that the array bench could lose without a check,
+on copies of the bench at commit 0f6ddc6. Markers in capture_replay timed
+its phases (*Testbench runs*, section 3), and each ends in a decode that a
+check reads. The one change that kept every check chained each tile's
+second replay to the record of its first. It passed every run and caught
+again, on run 23's mutated netlist, each of the 37 mutants that run 23
+caught, and none of the 13 survivors::
+
+    signoff run signoff/array.toml -j 3 --only design,bench --out build/signoff/benchF.bench
+    PASS  bench        16 of 16 items passed
+            note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+    capture_replay: 77,589 cycles, against 79,294
+
+The 41 s were taken beside the DRC draw of run 25 on all other cores. The
+change saved 1,705 of 251,181 cycles, about 0.2 s, so it was not kept, and the
+bench is unchanged from run 23.
+
+5 Not run or not met
 ====================
 
 * Only the tile is signed off. The array and both ECO configurations are
