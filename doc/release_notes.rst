@@ -91,6 +91,6 @@ Other limits of this release:
 
 ``signoff run --release`` applies the release bars and allows nothing open.
 Of the four configurations only the tile has nothing pending. Its run with
-the release bars, on commit 8832217 with the release commit's RTL, gave
-SIGNOFF PASS (run 22).
+the release bars on the release commit, in the clone of run 23, gave
+SIGNOFF PASS (run 26), as the earlier one on commit 8832217 had (run 22).
 The others were not run with the release bars, since each has open items.

@@ -246,11 +246,27 @@ caught, and none of the 13 survivors::
             note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
     capture_replay: 77,589 cycles, against 79,294
 
-The 41 s were taken beside the DRC draw of run 25 on all other cores. The
+The 41 s were taken beside a DRC draw of the array (run 25) on all other
+cores. The
 change saved 1,705 of 251,181 cycles, about 0.2 s, so it was not kept, and the
 bench is unchanged from run 23.
 
-5 Not run or not met
+5 Run 26, the tile's release bars on the release commit
+========================================================
+
+Run 26 applied the release bars to the tile in the clone of run 23, on
+commit 2253c25, while other runs shared the machine::
+
+    signoff run signoff/tile.toml -j 8 --release --out build/signoff/tile.release
+    PASS  drc          3 of 3 items passed, 1061 s
+    PASS  mutants      2 of 2 items passed, 1190 s
+    SIGNOFF PASS tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 23's. The lock check is N/A in the clone, which has
+no lock beside it, and it passed in run 22's release-bar run in the
+working copy.
+
+6 Not run or not met
 ====================
 
 * Only the tile is signed off. The array and both ECO configurations are
