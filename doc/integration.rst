@@ -103,6 +103,6 @@ register map are specified in *Thornaby-NBLDPC ports, records and registers*.
 The sign-off verdicts and the open items of each set are given in the
 release notes, and each open item stands in ``signoff/pending`` with its
 figure. DRC runs on a draw of one fifth of the die's 10 um windows (602 of
-3,008 for the array, 71 of 352 for the tile), and further draws of the tile
-covered at least 132 of its windows without a marker outside the stock
-rules. The rest of the die is not checked by the deck.
+3,008 for the array, 71 of 352 for the tile). Further draws covered at
+least 172 of the tile's windows and 1,248 of the array's without a marker
+outside the stock rules. The rest of each die is not checked by the deck.

@@ -77,8 +77,9 @@ array_eco:frozen   As for tile_eco.
 
 Other limits of this release:
 
-* DRC checks a draw of one fifth of each die's 10 um windows; further draws
-  of the tile covered 132 of its 352 windows (run 19).
+* DRC checks a draw of one fifth of each die's 10 um windows. Further
+  draws covered at least 172 of the tile's 352 windows and 1,248 of the
+  array's 3,008 (runs 19 and 25).
 * The tile holds 53,687 instances against the specification's estimate of
   28,000, at the least unit count the plan accepts.
 * The array bench took 36.7 s of its 40 s budget in run 23, beside another

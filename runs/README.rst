@@ -55,6 +55,7 @@ E6   Flat timing, frozen and ECO     37cb8a3    .             0 (+63)   0       
 23   make signoff: array whole run   2253c25    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release
 23   make signoff: array_eco         2253c25    24,689        0 (+82)   0         0 (+9.0)   0         0      3,771        release
 24   Array bench trial, phases       0f6ddc6    .             .         .         .          .         .      .            release
+25   DRC draws, array and tile       2253c25    .             .         .         .          .         0      .            drc_draws
 26   Tile release bars               2253c25    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        release
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 

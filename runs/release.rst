@@ -279,5 +279,6 @@ working copy.
 * The array bench took 36.7 s of its 40 s in run 23, with two array runs
   on the machine.
 * DRC checks a draw of one fifth of each die's windows (71 of 352 for the
-  tile, 602 of 3,008 for the array).
+  tile, 602 of 3,008 for the array). All draws together covered at least
+  172 and 1,248 of them (runs 19 and 25).
 * The lock check was N/A in the clone, which has no lock beside it.
