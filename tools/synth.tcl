@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Arguments
-array set option {-threads 8 -blackbox {} -resets {} -banned flow/banned_cells.txt}
+array set option {-threads 8 -blackbox {} -resets {} -banned flow/banned_cells.txt -platform {}}
 array set option $argv
 foreach key {-top -files -sdc -out} {
     if {![info exists option($key)]} {
@@ -15,10 +15,15 @@ set out $option(-out)
 file mkdir $out/reports
 set_thread_count $option(-threads)
 
-# Libraries at SS
+# Libraries at SS, from the installed platform or from the folder that
+# -platform names (the updated kit copy)
 # Every flavour is offered and the macros come last, since the first file sets
 # the units.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set platform_dir $option(-platform)
+if {$platform_dir eq ""} {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
 foreach flavour {RVT LVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]
 }

@@ -36,10 +36,13 @@ EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 # Synthesis
 # ============================================================================
 
-# $(call synthesize,LEVEL,TOP,RESETS,BLACKBOX)
+# $(call synthesize,LEVEL,TOP,RESETS,BLACKBOX[,SDC,PLATFORM])
+# SDC defaults to the level's functional constraints and PLATFORM to the
+# installed kit.
 synthesize = python3 scripts/design_files.py designs/$(1).json > $(@D)/files.f && \
-	$(GATESYN) tools/synth.tcl -top $(2) -files $(@D)/files.f -sdc constraints/$(1)_func.sdc \
-	    -out $(@D) -threads $(SYNTH_THREADS) -resets "$(3)" $(if $(4),-blackbox $(4)) > $(@D)/synth.log 2>&1 || \
+	$(GATESYN) tools/synth.tcl -top $(2) -files $(@D)/files.f -sdc $(or $(5),constraints/$(1)_func.sdc) \
+	    -out $(@D) -threads $(SYNTH_THREADS) -resets "$(3)" $(if $(4),-blackbox $(4)) \
+	    $(if $(6),-platform $(6)) > $(@D)/synth.log 2>&1 || \
 	    { tail -40 $(@D)/synth.log; exit 1; }; \
 	grep -A12 "^cells " $(@D)/synth.log
 
