@@ -27,6 +27,7 @@ SIGNOFF_CORES ?= 4
 include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include flow/grade.mk
 include flow/checks.mk
 
 .PHONY: all cases unit lint tile-synth array-synth tile-eq early tile-early array-early \
