@@ -111,3 +111,42 @@ updated estimates lost 24.4 ps of setup slack on an unchanged layout (run
 record *ECO margin*), so the frozen sign-off of each level keeps at least
 25 ps of setup slack at SS with 5% OCV. No frozen netlist holds a banned cell,
 so the update adds no cell swap to that figure.
+
+7 Budgets of the 1.0 GHz grade
+==============================
+
+The grade runs core_clk at 1,000 ps with the same delays at the boundary,
+so the spine budgets of section 2 stand as they are for the data ports. The
+inside of the tile then gets 1,000 - 250 - 35 = 715 ps on those.
+
+The strobes ``frm_valid``, ``res_grant`` and ``vrd_valid`` and the reset
+``rst_n`` are different, because the spine stage gates each strobe with the
+array's synchronized core reset, and that reset comes from one register in
+the head strip. In the first routed array of the grade it reached the gate of
+the farthest column 477 ps after the mean clock arrival, and the path missed
+by 14 ps against the tile's input setup at 250 ps. These four inputs are
+therefore budgeted at 500 ps, which leaves the tile 465 ps inside.
+
+The trace lane hop of section 3 meets the shorter cycle when
+
+    B_in + B_out >= 1,000 - 35 + 10 + 100 = 1,075 ps.
+
+Split evenly, each budget is 538 ps, taken as 540 ps, which leaves the inside
+of each tile 1,000 - 35 - 540 = 425 ps for the lane register's
+clock-to-output and its half of the wire. The scan ports keep 40% of the
+period, 400 ps in mode func. The array's own port budgets are absolute in the
+specification and do not change with the period.
+
+The table below lists the grade's tile budgets, in
+``constraints/grade_1ghz/tile_ports.tcl``.
+
+==========================================================  ==========  ==========
+Ports                                                       Input       Output
+==========================================================  ==========  ==========
+``frm_cfg``, ``frm_last``, ``frm_data``, ``vrd_capture``    250 ps      .
+``rst_n``, ``frm_valid``, ``res_grant``, ``vrd_valid``      500 ps      .
+``frm_free``, ``res_*``, ``cfg_status``                     .           250 ps
+``trc_west``                                                540 ps      .
+``trc_east``                                                .           540 ps
+``scan_in``, ``scan_out``                                   40%         40%
+==========================================================  ==========  ==========

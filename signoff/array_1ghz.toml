@@ -204,6 +204,15 @@ names  = ["csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "c
 reason = "bits 127:120 of a frame beat are ignored because the array merges the reference symbol there, and no register takes write data above bit 13"
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# The workload runs at the grade's period, given ahead of the one that
+# sign-off appends from the design file, whose clock is release 1.0's
+[power]
+workload = "test=workload +period_ns=1.000"
+
+# ============================================================================
 # Goals of the grade
 # ============================================================================
 

@@ -66,10 +66,15 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Spine interface, registered in the array next to the tile
+# Spine interface, registered in the array next to the tile. The strobes
+# and the reset also carry the array's synchronized reset along the spine.
 [[timing.port]]
-name     = ["rst_n", "frm_valid", "frm_cfg", "frm_last", "frm_data", "res_grant", "vrd_valid", "vrd_capture"]
+name     = ["frm_cfg", "frm_last", "frm_data", "vrd_capture"]
 input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name     = ["rst_n", "frm_valid", "res_grant", "vrd_valid"]
+input_ns = [0.0, 0.50]
 
 [[timing.port]]
 name      = ["frm_free", "res_request", "res_valid", "res_last", "res_data", "cfg_status"]
@@ -129,6 +134,15 @@ reason = "bits 127:126 of an inbound beat are always zero, and frm_last repeats 
 module = "sequencer"
 text   = ["default: begin"]
 reason = "state is reset to STATE_IDLE and only ever loaded with the three codes of state_t, so no input reaches the default arm"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The workload runs at the grade's period, given ahead of the one that
+# sign-off appends from the design file, whose clock is release 1.0's
+[power]
+workload = "test=workload +period_ns=1.000"
 
 # ============================================================================
 # Goals of the grade
