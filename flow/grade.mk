@@ -27,11 +27,11 @@ GRADE_TILE_ABSTRACT = $(GRADE_TILE)/abstract/nbldpc_tile.lef \
 grade_script = $(or $(wildcard flow/$(1)_1ghz/$(2).tcl),flow/$(1)/$(2).tcl)
 
 GRADE_COMMON = flow/grade.mk $(FLOW_COMMON) $(KIT_UPDATE_DIR)/manifest.json $(wildcard $(GRADE_SDC)/*) \
-	$(wildcard flow/tile_1ghz/*.tcl flow/array_1ghz/*.tcl)
+	flow/common/output_ports.tcl $(wildcard flow/tile_1ghz/*.tcl)
 GRADE_WORDS  = $(FLOW_WORDS) --word "updated $(KIT_UPDATE_DIR)"
 
 .PHONY: grade grade-tile grade-tile-place grade-tile-views grade-array grade-array-place \
-	grade-tile-paths grade-array-paths
+	grade-tile-paths grade-array-paths check-banned-grade
 
 grade: grade-tile grade-array
 grade-tile: $(GRADE_TILE)/final/nbldpc_tile.gds $(GRADE_TILE)/final.png grade-tile-views
@@ -125,7 +125,8 @@ define grade_array_stage
 $(GRADE_ARRAY)/$(1).sha256: $(3) $(GRADE_TILE_ABSTRACT) FORCE
 	@mkdir -p $$(@D)
 	@python3 scripts/stamp.py $$@ $(3) $(GRADE_TILE_ABSTRACT) $(GRADE_COMMON) $(BACKEND_COMMON) $(ARRAY_COMMON) \
-	    flow/array/pdn.tcl $(call grade_script,array,$(2)) $(GRADE_WORDS)
+	    flow/array/pdn.tcl eco/eco_procs.tcl $(wildcard flow/array_1ghz/*.tcl) $(call grade_script,array,$(2)) \
+	    $(GRADE_WORDS)
 
 $(GRADE_ARRAY)/$(1).odb: $(GRADE_ARRAY)/$(1).sha256
 	$$(call pnr_stage,array_1ghz,$(1),$(call grade_script,array,$(2)),$(4),$(GRADE_ARRAY_SETTINGS) $(5))
@@ -135,7 +136,23 @@ $(eval $(call grade_array_stage,floorplan,floorplan,$(GRADE_ARRAY_NETLIST),floor
 $(eval $(call grade_array_stage,place,place,$(GRADE_ARRAY)/floorplan.odb,place,))
 $(eval $(call grade_array_stage,cts,cts,$(GRADE_ARRAY)/place.odb,cts,))
 $(eval $(call grade_array_stage,route,route,$(GRADE_ARRAY)/cts.odb,route,))
-$(eval $(call grade_array_stage,final,finish,$(GRADE_ARRAY)/route.odb,final,OUT_DIR=$(GRADE_ARRAY)/final))
+
+# Timing ECO on the routed array: rounds of repair on the extracted wires,
+# each in a session of its own, until setup is met or four rounds have run.
+# A round that finds the array met writes eco.met and no database.
+$(GRADE_ARRAY)/eco.sha256: $(GRADE_ARRAY)/route.odb $(GRADE_TILE_ABSTRACT) FORCE
+	@python3 scripts/stamp.py $@ $(GRADE_ARRAY)/route.odb $(GRADE_TILE_ABSTRACT) $(GRADE_COMMON) $(ARRAY_COMMON) \
+	    eco/eco_procs.tcl $(wildcard flow/array_1ghz/*.tcl) $(GRADE_WORDS)
+
+$(GRADE_ARRAY)/eco.odb: $(GRADE_ARRAY)/eco.sha256
+	rm -f $(GRADE_ARRAY)/reports/eco.met $(GRADE_ARRAY)/eco.odb
+	from=route; for round in 1 2 3 4; do \
+	    $(call pnr_stage,array_1ghz,eco-$$round,flow/array_1ghz/eco.tcl,eco_$$round, \
+	        $(GRADE_ARRAY_SETTINGS) ROUND=$$round ECO_FROM=$$from) || exit 1; \
+	    [ -f $(GRADE_ARRAY)/reports/eco.met ] && break; from=eco; \
+	done; \
+	if [ $$from = route ]; then cp $(GRADE_ARRAY)/route.odb $@; cp $(GRADE_ARRAY)/route.def $(GRADE_ARRAY)/eco.def; fi
+$(eval $(call grade_array_stage,final,finish,$(GRADE_ARRAY)/eco.odb,final,OUT_DIR=$(GRADE_ARRAY)/final))
 
 $(GRADE_ARRAY)/place.png: $(GRADE_ARRAY)/place.odb flow/common/picture.tcl
 	$(call picture,$(GRADE_ARRAY)/place.def,$@,$(GRADE_TILE)/abstract/nbldpc_tile.lef,Nets/Power Nets/Ground)
@@ -167,3 +184,12 @@ grade-array-paths: $(GRADE_ARRAY)/$(STAGE).odb
 	    $(GRADE_ARRAY_SETTINGS) STAGE=$(STAGE) $(if $(filter final,$(STAGE)),SPEF=$(GRADE_ARRAY)/final/nbldpc_array.spef))
 	python3 scripts/path_classes.py $(GRADE_ARRAY)/$(STAGE).paths --below 20
 	python3 scripts/path_classes.py $(GRADE_ARRAY)/$(STAGE).paths --check hold --below 5
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# No banned cell of the kit update in either routed netlist of the grade
+check-banned-grade: $(GRADE_TILE)/final.odb $(GRADE_ARRAY)/final.odb
+	python3 scripts/check_banned.py --list flow/banned_cells.txt $(GRADE_TILE)/final/nbldpc_tile.v \
+	    $(GRADE_ARRAY)/final/nbldpc_array.v
