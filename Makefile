@@ -31,8 +31,9 @@ include tools/tools.mk
 include flow/checks.mk
 
 .PHONY: all cases unit lint tile-synth array-synth tile-eq early tile-early array-early \
+	grade-early grade-tile-early grade-array-early \
 	bench tile-bench array-bench check-banned slvt-share sim tile-sim array-sim \
-	ci ci-bench ci-tile ci-array signoff
+	ci ci-bench ci-tile ci-array ci-grade signoff
 
 all: tile-synth array-synth
 
@@ -109,12 +110,21 @@ tile-early: tile-place
 array-early: array-synth
 	$(SIGNOFF) run signoff/array.toml -j $(SIGNOFF_CORES) --early build/array/synth/nbldpc_array.v --out build/signoff/array.early
 
+# The 1.0 GHz grade's constraints and taps on its synthesized netlists
+grade-early: grade-tile-early grade-array-early
+
+grade-tile-early: $(GRADE_TILE_NETLIST)
+	$(SIGNOFF) run signoff/tile_1ghz.toml -j $(SIGNOFF_CORES) --early $(GRADE_TILE_NETLIST) --out build/signoff/tile_1ghz.early
+
+grade-array-early: $(GRADE_ARRAY_NETLIST)
+	$(SIGNOFF) run signoff/array_1ghz.toml -j $(SIGNOFF_CORES) --early $(GRADE_ARRAY_NETLIST) --out build/signoff/array_1ghz.early
+
 # ============================================================================
 # Own checks of the kit update and Vt targets
 # ============================================================================
 
 CHECKED_NETLISTS = build/tile/synth/nbldpc_tile.v build/array/synth/nbldpc_array.v \
-	$(wildcard $(TILE_EQ_DIR)/in/placed.v)
+	$(wildcard $(TILE_EQ_DIR)/in/placed.v $(GRADE_TILE_NETLIST) $(GRADE_ARRAY_NETLIST))
 
 check-banned: tile-synth array-synth
 	python3 scripts/check_banned.py --list flow/banned_cells.txt $(CHECKED_NETLISTS)
@@ -126,12 +136,13 @@ slvt-share: tile-synth array-synth
 # CI
 # ============================================================================
 
-# The bench, the tile's flow and the array's checks run side by side, each
-# stopping at its first failure, within the 15 cores of the machine.
+# The bench, the tile's flow, the array's checks and the 1.0 GHz grade's
+# early checks run side by side, each stopping at its first failure, within
+# the 15 cores of the machine.
 ci:
 	$(MAKE) unit
 	$(MAKE) lint
-	$(MAKE) -j 4 --output-sync=target tile-bench array-bench ci-tile ci-array
+	$(MAKE) -j 5 --output-sync=target tile-bench array-bench ci-tile ci-array ci-grade
 	$(MAKE) check-banned
 
 ci-bench:
@@ -148,3 +159,8 @@ ci-tile:
 ci-array:
 	$(MAKE) array-synth
 	$(MAKE) array-early
+
+ci-grade:
+	$(MAKE) kit-update
+	$(MAKE) $(GRADE_TILE_NETLIST) $(GRADE_ARRAY_NETLIST)
+	$(MAKE) grade-early

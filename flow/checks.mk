@@ -12,8 +12,10 @@ SLVT_LIMIT_PCT := 35
 # Database sets
 # ============================================================================
 
-# The frozen databases on the installed kit, or with SET=eco the ECO
-# databases on the updated kit copy. Each set has its own results folders.
+# The frozen databases on the installed kit, with SET=eco the ECO
+# databases on the updated kit copy, or with SET=1ghz the 1.0 GHz grade on
+# the updated kit copy. Each set has its own results folders. The ECO keeps
+# the frozen placement; the grade has its own.
 SET ?= frozen
 
 ifeq ($(SET),eco)
@@ -21,12 +23,26 @@ TILE_BUILD     := build/tile_eco
 ARRAY_BUILD    := build/array_eco
 CHECKS_DIR     := build/checks_eco
 CHECK_PLATFORM := $(KIT_UPDATE_DIR)
+PLACE_BUILDS   := build/tile build/array
+else ifeq ($(SET),1ghz)
+TILE_BUILD     := build/tile_1ghz
+ARRAY_BUILD    := build/array_1ghz
+CHECKS_DIR     := build/checks_1ghz
+CHECK_PLATFORM := $(KIT_UPDATE_DIR)
+PLACE_BUILDS   := build/tile_1ghz build/array_1ghz
 else
 TILE_BUILD     := build/tile
 ARRAY_BUILD    := build/array
 CHECKS_DIR     := build/checks
 CHECK_PLATFORM := $(PLATFORM_DIR)
+PLACE_BUILDS   := build/tile build/array
 endif
+
+# Constraints of a level and mode in the set: the grade's own where it has
+# them (mode func), release 1.0's otherwise
+# $(call set_sdc,LEVEL,MODE)
+set_sdc = $(if $(filter 1ghz,$(SET)),$(or $(wildcard constraints/grade_1ghz/$(1)_$(2).sdc),constraints/$(1)_$(2).sdc),constraints/$(1)_$(2).sdc)
+SET_CONSTRAINTS = $(wildcard constraints/array_*) $(if $(filter 1ghz,$(SET)),$(wildcard constraints/grade_1ghz/*))
 
 HANDOFF_DIR := build/handoff/$(SET)
 TILE_DB     := $(TILE_BUILD)/final.odb
@@ -103,14 +119,14 @@ FLAT_RUNS   := $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_SS.txt $(FLAT_DI
 FLAT_INPUTS  = $(TILE_FINAL).v $(TILE_FINAL).spef $(ARRAY_FINAL).v $(ARRAY_FINAL).spef
 
 $(FLAT_DIR)/inputs.sha256: $(TILE_DB) $(ARRAY_DB) FORCE
-	@python3 scripts/stamp.py $@ $(FLAT_INPUTS) $(wildcard constraints/array_*) scripts/flat_timing.tcl \
+	@python3 scripts/stamp.py $@ $(FLAT_INPUTS) $(SET_CONSTRAINTS) scripts/flat_timing.tcl \
 	    flow/common/platform.tcl flow/common/procs.tcl --word "$(PNR_VERSION)" --word "skew $(SKEW_LIMIT_PS)" \
 	    --word "$(CHECK_PLATFORM)"
 
 $(FLAT_DIR)/%.txt: $(FLAT_DIR)/inputs.sha256
 	$(call layout_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log, \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(if $(filter SS,$(word 2,$(subst _, ,$*))),slow,fast) \
-	    SDC=constraints/array_$(word 1,$(subst _, ,$*)).sdc OUT_DIR=$(FLAT_DIR) \
+	    SDC=$(call set_sdc,array,$(word 1,$(subst _, ,$*))) OUT_DIR=$(FLAT_DIR) \
 	    FLAT_TOP=nbldpc_array FLAT_NETLISTS="$(TILE_FINAL).v $(ARRAY_FINAL).v" FLAT_SPEF=$(ARRAY_FINAL).spef \
 	    BLOCK_SPEFS=nbldpc_tile=$(TILE_FINAL).spef SKEW_CLOCK=core_clk SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)) || \
 	    { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
@@ -128,14 +144,15 @@ flat-timing: $(FLAT_RUNS)
 # Targets outside the sign-off command
 # ============================================================================
 
-# Utilization and floorplan figures are those of the frozen placement, which
-# the ECO keeps
-TARGETS_COMMAND = python3 scripts/targets.py --tile-def build/tile/place.def --array-def build/array/place.def \
+# Utilization and floorplan figures are those of the set's placement (the
+# frozen one for the ECO, which keeps it)
+TARGETS_COMMAND = python3 scripts/targets.py --tile-def $(word 1,$(PLACE_BUILDS))/place.def \
+	--array-def $(word 2,$(PLACE_BUILDS))/place.def \
 	--tile-lef $(TILE_VIEWS)/nbldpc_tile.lef --netlist tile $(TILE_FINAL).v --netlist array $(ARRAY_FINAL).v \
 	--slvt-limit $(SLVT_LIMIT_PCT) --flat-timing $(FLAT_DIR) --flat-runs $(notdir $(FLAT_RUNS)) \
 	--skew-limit $(SKEW_LIMIT_PS) --out $(CHECKS_DIR)/targets.txt
 
-targets: build/tile/place.odb build/array/place.odb $(TILE_VIEWS)/nbldpc_tile.lef $(TILE_DB) $(ARRAY_DB) \
+targets: $(addsuffix /place.odb,$(PLACE_BUILDS)) $(TILE_VIEWS)/nbldpc_tile.lef $(TILE_DB) $(ARRAY_DB) \
 		$(FLAT_RUNS)
 	$(TARGETS_COMMAND)
 
@@ -150,7 +167,7 @@ targets: build/tile/place.odb build/array/place.odb $(TILE_VIEWS)/nbldpc_tile.le
 # $(call handoff_view,LEVEL,TOP,VIEW,CORNER,MODE,SETTINGS,BUILD)
 handoff_view = $(call layout_session,scripts/handoff_views.tcl,$(CHECKS_DIR)/handoff/$(1)_$(3)_$(4)_$(5).log, \
 	$(6) PLATFORM_DIR=$(CHECK_PLATFORM) TOP=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) DB=$(7)/final.odb \
-	SPEF=$(7)/final/$(2).spef SDC=constraints/$(1)_$(5).sdc MODE=$(5) VIEW=$(3) CORNERS=$(4)) || \
+	SPEF=$(7)/final/$(2).spef SDC=$(call set_sdc,$(1),$(5)) MODE=$(5) VIEW=$(3) CORNERS=$(4)) || \
 	{ tail -20 $(CHECKS_DIR)/handoff/$(1)_$(3)_$(4)_$(5).log; exit 1; }
 
 # $(call handoff,LEVEL,TOP,SETTINGS,BUILD)
@@ -197,26 +214,42 @@ own_checks = { $(MAKE) SET=$(1) scan-shift || echo "$(1) scan shift" >> $(SIGNOF
 	$(MAKE) SET=$(1) handoff || echo "$(1) hand-off views" >> $(SIGNOFF_FAILED); } \
 	> $(SIGNOFF_LOGS)/own_$(1).log 2>&1
 
-# The frozen and the ECO configuration of a level run side by side, the
-# tiles first, since each array run reads its tile's power from the tile's
-# report. The own checks run alone between the two pairs: flat timing
-# loads both levels' netlists, and beside the two array runs the machine
-# ran out of memory (run 20). SIGNOFF_CORES is the share of each run.
+# The sets to sign off: any of frozen, eco and 1ghz. The ECO builds on the
+# frozen databases, so either of those two sets builds both.
+SIGNOFF_SETS ?= frozen eco 1ghz
+signoff_has = $(filter $(1),$(SIGNOFF_SETS))
+
+SIGNOFF_TILES = $(if $(call signoff_has,frozen),tile) $(if $(call signoff_has,eco),tile_eco) \
+	$(if $(call signoff_has,1ghz),tile_1ghz)
+SIGNOFF_ARRAY_PAIR = $(if $(call signoff_has,frozen),array) $(if $(call signoff_has,eco),array_eco)
+
+# The tiles of every set run side by side first, since each array run reads
+# its tile's power from the tile's report. The own checks run alone between
+# the tiles and the arrays: flat timing loads both levels' netlists, and
+# beside the two array runs the machine ran out of memory (run 20). The
+# frozen and the ECO array then run side by side, and the grade's array
+# alone after them, since three array runs do not fit in 47 GB.
+# SIGNOFF_CORES is the share of each run.
 signoff:
 	@if [ "$$CI" = "true" ]; then echo "signoff: the full sign-off does not run in CI"; exit 1; fi
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) tile-gds tile-views || echo "frozen tile build" >> $(SIGNOFF_FAILED)
-	$(MAKE) array-gds || echo "frozen array build" >> $(SIGNOFF_FAILED)
+	@echo "signoff: sets $(SIGNOFF_SETS)"
+	$(if $(call signoff_has,frozen eco),$(MAKE) tile-gds tile-views || echo "frozen tile build" >> $(SIGNOFF_FAILED))
+	$(if $(call signoff_has,frozen eco),$(MAKE) array-gds || echo "frozen array build" >> $(SIGNOFF_FAILED))
 	$(MAKE) kit-update || echo "kit update" >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-tile eco-tile-views || echo "tile ECO" >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-array || echo "array ECO" >> $(SIGNOFF_FAILED)
-	$(MAKE) check-banned-eco || echo "banned cells of the ECO netlists" >> $(SIGNOFF_FAILED)
-	$(MAKE) check-eco-unchanged || echo "ECO layouts against the frozen ones" >> $(SIGNOFF_FAILED)
+	$(if $(call signoff_has,eco),$(MAKE) eco-tile eco-tile-views || echo "tile ECO" >> $(SIGNOFF_FAILED))
+	$(if $(call signoff_has,eco),$(MAKE) eco-array || echo "array ECO" >> $(SIGNOFF_FAILED))
+	$(if $(call signoff_has,eco),$(MAKE) check-banned-eco || echo "banned cells of the ECO netlists" >> $(SIGNOFF_FAILED))
+	$(if $(call signoff_has,eco),$(MAKE) check-eco-unchanged || echo "ECO layouts against the frozen ones" >> $(SIGNOFF_FAILED))
+	$(if $(call signoff_has,1ghz),$(MAKE) grade-tile || echo "1.0 GHz tile build" >> $(SIGNOFF_FAILED))
+	$(if $(call signoff_has,1ghz),$(MAKE) grade-array || echo "1.0 GHz array build" >> $(SIGNOFF_FAILED))
+	$(if $(call signoff_has,1ghz),$(MAKE) check-banned-grade || echo "banned cells of the 1.0 GHz netlists" >> $(SIGNOFF_FAILED))
 	$(MAKE) four-state || echo "four-state runs" >> $(SIGNOFF_FAILED)
-	{ $(call signoff_level,tile); } & { $(call signoff_level,tile_eco); } & wait
-	$(call own_checks,frozen); $(call own_checks,eco)
-	{ $(call signoff_level,array); } & { $(call signoff_level,array_eco); } & wait
-	@for set in frozen eco; do grep -E "^(chain|SCAN|[a-z]+_(SS|FF) |[0-9]+ passed)" $(SIGNOFF_LOGS)/own_$$set.log | \
+	$(foreach level,$(SIGNOFF_TILES),{ $(call signoff_level,$(level)); } &) wait
+	$(foreach set,$(SIGNOFF_SETS),$(call own_checks,$(set));) true
+	$(if $(strip $(SIGNOFF_ARRAY_PAIR)),$(foreach level,$(SIGNOFF_ARRAY_PAIR),{ $(call signoff_level,$(level)); } &) wait)
+	$(if $(call signoff_has,1ghz),$(call signoff_level,array_1ghz))
+	@for set in $(SIGNOFF_SETS); do grep -E "^(chain|SCAN|[a-z]+_(SS|FF) |[0-9]+ passed)" $(SIGNOFF_LOGS)/own_$$set.log | \
 	    sed "s/^/$$set  /"; done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; sed "s/^/  /" $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every configuration and every own check passed"
