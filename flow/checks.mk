@@ -111,11 +111,13 @@ four-state-array:
 # Flat timing across the hierarchy
 # ============================================================================
 
-# One session for each mode and corner, with setup judged at SS and hold
-# at FF. Each writes its figures and verdict in FLAT_DIR/MODE_TAG.txt.
+# One session for each mode and corner, with setup judged at SS and TT and
+# hold at FF. Each writes its figures and verdict in FLAT_DIR/MODE_TAG.txt.
+# The TT run of mode func gives the clock insertion at the typical corner.
 FLAT_DIR    := $(CHECKS_DIR)/flat_timing
 FLAT_MODES  := func shift
-FLAT_RUNS   := $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_SS.txt $(FLAT_DIR)/$(mode)_FF.txt)
+FLAT_RUNS   := $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_SS.txt $(FLAT_DIR)/$(mode)_FF.txt) \
+	$(FLAT_DIR)/func_TT.txt
 FLAT_INPUTS  = $(TILE_FINAL).v $(TILE_FINAL).spef $(ARRAY_FINAL).v $(ARRAY_FINAL).spef
 
 $(FLAT_DIR)/inputs.sha256: $(TILE_DB) $(ARRAY_DB) FORCE
@@ -123,9 +125,11 @@ $(FLAT_DIR)/inputs.sha256: $(TILE_DB) $(ARRAY_DB) FORCE
 	    flow/common/platform.tcl flow/common/procs.tcl --word "$(PNR_VERSION)" --word "skew $(SKEW_LIMIT_PS)" \
 	    --word "$(CHECK_PLATFORM)"
 
+flat_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+
 $(FLAT_DIR)/%.txt: $(FLAT_DIR)/inputs.sha256
 	$(call layout_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log, \
-	    PLATFORM_DIR=$(CHECK_PLATFORM) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(if $(filter SS,$(word 2,$(subst _, ,$*))),slow,fast) \
+	    PLATFORM_DIR=$(CHECK_PLATFORM) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(call flat_corner,$(word 2,$(subst _, ,$*))) \
 	    SDC=$(call set_sdc,array,$(word 1,$(subst _, ,$*))) OUT_DIR=$(FLAT_DIR) \
 	    FLAT_TOP=nbldpc_array FLAT_NETLISTS="$(TILE_FINAL).v $(ARRAY_FINAL).v" FLAT_SPEF=$(ARRAY_FINAL).spef \
 	    BLOCK_SPEFS=nbldpc_tile=$(TILE_FINAL).spef SKEW_CLOCK=core_clk SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)) || \

@@ -4,7 +4,7 @@
 Reads NET.voltage.csv (instance, terminal, layer, x, y, voltage) of the
 power and the ground net, bins the cells into square windows and prints,
 for each window, the worst drop in percent of the supply. With --png it
-also draws the map, red for the worst window.
+also draws the map.
 """
 
 import argparse
@@ -30,16 +30,26 @@ def read_voltages(path):
     return points
 
 
-def write_png(path, grid, worst):
+def colour(level):
+    """Blue for no drop, yellow at half the scale, red at its top."""
+    if level < 0.5:
+        mix = level / 0.5
+        return (int(255 * mix), int(255 * mix), int(255 * (1 - mix)))
+    mix = (level - 0.5) / 0.5
+    return (255, int(255 * (1 - mix)), 0)
+
+
+def write_png(path, grid, worst, scale):
     rows = []
     for line in reversed(grid):
         row = bytearray([0])
         for value in line:
             level = 0.0 if value is None else min(1.0, value / worst)
-            row += bytes([int(255 * level), int(255 * (1 - level)), 64])
-        rows.append(bytes(row))
-    height = len(grid)
-    width = len(grid[0])
+            pixel = (40, 40, 40) if value is None else colour(level)
+            row += bytes(pixel) * scale
+        rows.extend([bytes(row)] * scale)
+    height = len(grid) * scale
+    width = len(grid[0]) * scale
 
     def chunk(kind, data):
         body = kind + data
@@ -58,7 +68,9 @@ def main():
     parser.add_argument("--ground", required=True, help="voltage file of the ground net")
     parser.add_argument("--volts", type=float, default=0.7, help="supply voltage")
     parser.add_argument("--window", type=float, default=10.0, help="window size in um")
-    parser.add_argument("--png", help="picture of the map, one pixel a window")
+    parser.add_argument("--png", help="picture of the map, blue to yellow to red, grey where no cell is")
+    parser.add_argument("--scale", type=int, default=8, help="pixels a window in the picture")
+    parser.add_argument("--worst", type=float, help="drop in percent drawn full red, by default the map's worst")
     args = parser.parse_args()
 
     drops = []
@@ -79,7 +91,7 @@ def main():
     for row in reversed(range(rows)):
         print(f"{row * args.window:6.0f} " + " ".join("  . " if v is None else f"{v:4.2f}" for v in grid[row]))
     if args.png:
-        write_png(args.png, grid, worst)
+        write_png(args.png, grid, args.worst or worst, args.scale)
 
 
 if __name__ == "__main__":
