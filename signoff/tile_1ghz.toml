@@ -66,15 +66,22 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Spine interface, registered in the array next to the tile. The strobes
-# and the reset also carry the array's synchronized reset along the spine.
+# Spine interface, registered in the array next to the tile. In mode func
+# the strobes and the reset also carry the array's synchronized reset along
+# the spine; mode shift keeps release 1.0's constraints.
 [[timing.port]]
 name     = ["frm_cfg", "frm_last", "frm_data", "vrd_capture"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name     = ["rst_n", "frm_valid", "res_grant", "vrd_valid"]
+modes    = ["func"]
 input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name     = ["rst_n", "frm_valid", "res_grant", "vrd_valid"]
+modes    = ["shift"]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name      = ["frm_free", "res_request", "res_valid", "res_last", "res_data", "cfg_status"]
