@@ -145,7 +145,7 @@ $(GRADE_ARRAY)/eco.sha256: $(GRADE_ARRAY)/route.odb $(GRADE_TILE_ABSTRACT) FORCE
 	    eco/eco_procs.tcl $(wildcard flow/array_1ghz/*.tcl) $(GRADE_WORDS)
 
 $(GRADE_ARRAY)/eco.odb: $(GRADE_ARRAY)/eco.sha256
-	rm -f $(GRADE_ARRAY)/reports/eco.met $(GRADE_ARRAY)/eco.odb
+	rm -f $(GRADE_ARRAY)/reports/eco.met $(GRADE_ARRAY)/eco.odb $(GRADE_ARRAY)/eco_*.log
 	from=route; for round in 1 2 3 4; do \
 	    $(call pnr_stage,array_1ghz,eco-$$round,flow/array_1ghz/eco.tcl,eco_$$round, \
 	        $(GRADE_ARRAY_SETTINGS) ROUND=$$round ECO_FROM=$$from) || exit 1; \

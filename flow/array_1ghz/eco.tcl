@@ -30,6 +30,16 @@ set output_hold_margin -35
 set_output_delay {*}[at_mean_arrival core_clk] -min $output_hold_margin \
   [get_ports {host_valid host_data* host_last trc_row0_out* trc_row1_out*}]
 
+# Output setup margin
+# At SS the flat run's mean lay 40 ps from the array's own on the output
+# paths (ref_ready +19.1 ps here, -20.6 ps flat), so the outputs are
+# repaired to budgets 40 ps longer, again in this session only.
+set output_setup_margin 40
+set_output_delay {*}[at_mean_arrival core_clk] -max [expr {640 + $output_setup_margin}] \
+  [get_ports {host_valid host_data* host_last frm_ready ref_ready}]
+set_output_delay {*}[at_mean_arrival core_clk] -max [expr {590 + $output_setup_margin}] \
+  [get_ports {trc_row0_out* trc_row1_out*}]
+
 set report_dir [file join $::env(BUILD_DIR) reports]
 file mkdir $report_dir
 set report  [open $report_dir/eco_$round.rpt w]

@@ -25,13 +25,17 @@ proc buffer_shared_outputs {cell} {
     if {!$inner_loads} {
       continue
     }
+    # The port keeps its net, whose name the netlist and the parasitics
+    # must agree on, and the driver and inner loads move to a new one
     set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
-    set port_net [odb::dbNet_create $block port_net_$name]
+    set inner_net [odb::dbNet_create $block inner_net_$name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
     set buffer [odb::dbInst_create $block $master port_buffer_$name]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
     lassign [$bterm getFirstPinLocation] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

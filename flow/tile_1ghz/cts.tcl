@@ -111,13 +111,19 @@ report_macro_clocks core_clk
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one
 # pass. The SRAM inputs need about 50 ps of hold, which the strips left
 # beside their pins take.
-repair_timing -setup
+# Setup repair takes out no buffer, since at 1.000 ns it took the port
+# buffer of vrd_valid and left the port on logic
+repair_timing -setup -skip_buffer_removal
 
 # Hold is also repaired with scan_en free, so that the shift paths from each
 # scan flop to the next get their buffers. Their setup is judged at the
-# shift period, so setup repair keeps the functional mode.
+# shift period, so setup repair keeps the functional mode. Hold repair sized
+# an inverter of the scan_en tree down to 535 ps of slew, which the
+# functional mode, where scan_en is constant, never repairs, so slew and
+# load are mended while scan_en is still free.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 run_hook repair_timing_end
 
