@@ -46,6 +46,22 @@ tile,setup_slack_ns,0.120114
 tile,synth_cells,44213
 tile,timed_endpoints,45704
 tile,wire_length_um,491272
+tile_1ghz,bench_elementary_units,4
+tile_1ghz,bench_iteration_cycles,4663
+tile_1ghz,cell_area_um2,7544.77
+tile_1ghz,core_area_um2,31745.3
+tile_1ghz,die_area_um2,32530.5
+tile_1ghz,excepted_endpoints,0
+tile_1ghz,exceptions,2
+tile_1ghz,hold_slack_ns,0.010195
+tile_1ghz,iteration_time_ns,4663
+tile_1ghz,iteration_work,18652
+tile_1ghz,period_ns,1
+tile_1ghz,power_mw,71.7279
+tile_1ghz,setup_slack_ns,0.045347
+tile_1ghz,synth_cells,44765
+tile_1ghz,timed_endpoints,45704
+tile_1ghz,wire_length_um,479858
 tile_eco,bench_elementary_units,4
 tile_eco,bench_iteration_cycles,4663
 tile_eco,cell_area_um2,7513.89
