@@ -10,13 +10,15 @@ Decoder array integration notes
 ================
 
 The array is handed over as one hardened block, ``nbldpc_array``, with the
-eight tiles inside it, in two sets. The frozen set is made on the installed
-ASAP7 platform. The ECO set is made on the updated kit copy that ``make
-kit-update`` builds (*Kit update*, section 1), from the ECO databases. The
-ECO changed no cell, so both sets hold the same layout, and they differ in
-their timing views, SPEF and cell libraries. ``make handoff SET=frozen`` and
-``make handoff SET=eco`` build the views below for each level, into
-``build/handoff/SET/LEVEL/``. Each Liberty view
+eight tiles inside it, in three sets. The frozen set is made on the
+installed ASAP7 platform. The ECO set is made on the updated kit copy that
+``make kit-update`` builds (*Kit update*, section 1), from the ECO
+databases. The ECO changed no cell, so both sets hold the same layout, and
+they differ in their timing views, SPEF and cell libraries. The 1.0 GHz set
+is release 1.1, the faster speed grade, built again on the updated kit copy
+from the same RTL with core_clk at 1.000 ns (section 6). ``make handoff
+SET=frozen``, ``SET=eco`` and ``SET=1ghz`` build the views below for each
+level, into ``build/handoff/SET/LEVEL/``. Each Liberty view
 is written in a session of its own with one corner loaded, from the
 functional constraints without their input driving cells, so that the fast
 view keeps its own clock-to-output delays.
@@ -45,12 +47,12 @@ and 1.5 mW per 128x64) is the specification's estimate.
 2 Clocks and resets
 ===================
 
-``core_clk`` (850 MHz) enters on the west edge at the spine and ``reg_clk``
-(200 MHz) on the west edge beside the register port. The two are
-asynchronous, and the only crossing is the four-phase register handshake.
-Both resets are asynchronous inputs, each released inside the block by a
-two-stage synchronizer. The chip must hold each reset for at least two cycles
-of its clock while the clock runs.
+``core_clk`` (850 MHz, or 1.0 GHz in the grade of section 6) enters on the
+west edge at the spine and ``reg_clk`` (200 MHz) on the west edge beside the
+register port. The two are asynchronous, and the only crossing is the
+four-phase register handshake. Both resets are asynchronous inputs, each
+released inside the block by a two-stage synchronizer. The chip must hold
+each reset for at least two cycles of its clock while the clock runs.
 
 In scan shift, both clocks run at 100 MHz, ``scan_en`` is held at 1, and
 chains 0 to 7 (core_clk) and chain 8 (reg_clk) shift on ``scan_in[8:0]`` and
@@ -106,3 +108,35 @@ figure. DRC runs on a draw of one fifth of the die's 10 um windows (602 of
 3,008 for the array, 71 of 352 for the tile). Further draws covered at
 least 172 of the tile's windows and 1,248 of the array's without a marker
 outside the stock rules. The rest of each die is not checked by the deck.
+
+6 The 1.0 GHz grade
+===================
+
+The grade (release 1.1) is a layout of its own, made on the updated kit
+copy, with core_clk at 1.000 ns (1.0 GHz) and every other target of the
+specification unchanged. Its outline, pins (shapes, layers and order), macro
+places and supply straps on the block's top layers are those of release
+1.0, so it takes the same place in the chip floorplan. The cells, the
+clock tree and the routing inside differ, and the tile's grid has three more
+M5 strap pairs inside the tile.
+
+At the array's ports nothing differs but the clock. The budgets of
+section 4 are absolute and hold at 1.000 ns as they are, the register port
+and reg_clk are unchanged, and scan shift runs at 100 MHz as before. The
+chip's tree must meet the grade's insertion, which the table below gives
+as the arrival at the ``core_clk`` registers of both levels after the pin
+(flat timing of run G9, *Runs G1 to G11*).
+
+=========  ==================
+Corner     Arrival
+=========  ==================
+SS         618 to 680 ps
+TT         462 to 522 ps
+FF         372 to 431 ps
+=========  ==================
+
+Inside the block, the tile's budgets for its trace lanes fell to 540 ps and
+those of its reset-gated strobes rose to 500 ps (*Tile port budgets*,
+section 7), which the chip does not see. The grade's power at the tile is
+71.8 mW in the workload at 1.0 GHz, against 65.3 mW at 850 MHz on the same
+kit.

@@ -10,6 +10,7 @@ Implementation run table
 ======
 
 Each run below was made from the commit named, with eight router threads.
+Runs G1 to G15 are the 1.0 GHz grade, timed against 1,000 ps.
 Setup slack is at SS with 5% OCV and 35 ps uncertainty, hold at FF. Before the
 clock tree, slack is by ideal clocks. Area is the standard-cell area without
 macros. A record of each run that decided something follows the table.
@@ -57,6 +58,25 @@ E6   Flat timing, frozen and ECO     37cb8a3    .             0 (+63)   0       
 24   Array bench trial, phases       0f6ddc6    .             .         .         .          .         .      .            release
 25   DRC draws, array and tile       2253c25    .             .         .         .          .         0      .            drc_draws
 26   Tile release bars               2253c25    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        release
+G1   Tile, 1.0 GHz trial, placed     3681560    51,467        0 (+42)   0         0 (+0.1)   .         .      7,328        grade_1ghz
+G1   Tile, 1.0 GHz trial, final      3681560    54,638        0 (+46)   0         0 (+8.5)   0         0      7,575        grade_1ghz
+G1   Array, 1.0 GHz trial, placed    3681560    19,561        -130      -3,096    0 (+0.2)   .         .      3,323        grade_1ghz
+G1   Array, 1.0 GHz trial, final     3681560    24,547        -61       -645      0 (+7.7)   0         0      3,717        grade_1ghz
+G2   Tile whole sign-off, trial      3681560    54,638        0 (+57)   0         0 (+9.6)   0         0      7,575        grade_1ghz
+G3   Tile power and IR drop, trial   52d6d06    .             .         .         .          .         .      .            grade_1ghz
+G4   Array trunk trial, final        3681560    .             -46       -372      0 (+9.0)   0         0      .            grade_1ghz
+G5   Tile port buffers, grid, final  525854c    54,379        0 (+66)   0         0 (+4.6)   0         0      .            grade_1ghz
+G6   Tile power and IR drop, grid    525854c    .             .         .         .          .         .      .            grade_1ghz
+G7   Array ECO trial, four rounds    01afe02    24,785        0 (+0.3)  0         0 (+4.9)   0         0      .            grade_1ghz
+G8   Tile, 500 ps strobes, final     52d6d06    .             0 (+48)   0         0 (+9.7)   0         0      .            grade_1ghz
+G8   Array, 500 ps strobes, final    52d6d06    .             0 (+11)   0         0 (+8.5)   0         0      .            grade_1ghz
+G9   Array ECO, output hold margin   01afe02    .             0 (+11)   0         0 (+8.3)   0         0      .            grade_1ghz
+G10  Tile whole sign-off, G8 build   39e41c1    .             .         .         .          .         .      .            grade_1ghz
+G11  Array checks, no DRC, G9 build  1aaa762    .             .         .         .          .         .      .            grade_1ghz
+G12  Tile final, repair fixes        8372133    .             0 (+51)   0         0 (+4.7)   0         0      .            grade_1ghz
+G13  Tile final, 1.0 GHz             8372133    54,556        0 (+34)   0         0 (+5.6)   0         0      7,545        grade_1ghz
+G13  Array final, output margins     8372133    25,636        0 (+18)   0         0 (+5.5)   0         0      3,814        grade_1ghz
+G13  Flat timing, 1.0 GHz            8372133    .             0 (+23)   0         0 (+5.5)   .         .      .            grade_1ghz
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.
