@@ -15,6 +15,23 @@ array,setup_slack_ns,0.088985
 array,synth_cells,14617
 array,timed_endpoints,29396
 array,wire_length_um,428951
+array_1ghz,bench_elementary_units,4
+array_1ghz,bench_iteration_cycles,4751
+array_1ghz,cell_area_um2,3814.36
+array_1ghz,core_area_um2,296284
+array_1ghz,die_area_um2,298990
+array_1ghz,excepted_endpoints,284
+array_1ghz,exceptions,14
+array_1ghz,hold_slack_ns,0.006764
+array_1ghz,iteration_time_ns,4751
+array_1ghz,iteration_work,19004
+array_1ghz,max_delays_ns,2.176
+array_1ghz,period_ns,1
+array_1ghz,power_mw,582.762
+array_1ghz,setup_slack_ns,0.02045
+array_1ghz,synth_cells,14734
+array_1ghz,timed_endpoints,29668
+array_1ghz,wire_length_um,427172
 array_eco,bench_elementary_units,4
 array_eco,bench_iteration_cycles,4751
 array_eco,cell_area_um2,3770.75
