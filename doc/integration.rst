@@ -125,14 +125,14 @@ section 4 are absolute and hold at 1.000 ns as they are, the register port
 and reg_clk are unchanged, and scan shift runs at 100 MHz as before. The
 chip's tree must meet the grade's insertion, which the table below gives
 as the arrival at the ``core_clk`` registers of both levels after the pin
-(flat timing of run G9, *Runs G1 to G11*).
+(flat timing of run G13, *Runs G1 to G15*).
 
 =========  ==================
 Corner     Arrival
 =========  ==================
-SS         618 to 680 ps
-TT         462 to 522 ps
-FF         372 to 431 ps
+SS         632 to 695 ps
+TT         477 to 528 ps
+FF         387 to 432 ps
 =========  ==================
 
 Inside the block, the tile's budgets for its trace lanes fell to 540 ps and

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.0 of the decoder array
+.. release_notes.rst : releases 1.0 and 1.1 of the decoder array
 .. ===========================================================================
 
-==========================================
-Thornaby-NBLDPC decoder array, release 1.0
-==========================================
+===================================================
+Thornaby-NBLDPC decoder array, releases 1.0 and 1.1
+===================================================
 
 1 Release
 =========
@@ -95,3 +95,86 @@ Of the four configurations only the tile has nothing pending. Its run with
 the release bars on the release commit, in the clone of run 23, gave
 SIGNOFF PASS (run 26), as the earlier one on commit 8832217 had (run 22).
 The others were not run with the release bars, since each has open items.
+
+6 Release 1.1, the 1.0 GHz grade
+================================
+
+6.1 Release
+-----------
+
+Release 1.1 adds a faster speed grade of the tile and the array: the same
+RTL, outline, pins and macro places as release 1.0, with core_clk at
+1.000 ns (1.0 GHz) at SS with 5% OCV, built on the updated kit copy. Every
+other target of the specification is unchanged. The grade changes no RTL,
+and release 1.0's RTL, constraints and layout scripts, and its databases,
+stay as they were. The grade has its own constraints
+(``constraints/grade_1ghz/``), its own scripts where a stage differs
+(``flow/tile_1ghz/``, ``flow/array_1ghz/``) and its own build folders
+(``build/tile_1ghz``, ``build/array_1ghz``). *Runs G1 to G15* record how it
+was closed.
+
+The figures below come from the whole sign-off runs G14 and G15, made on
+commit 8372133 in a working build. Run G15 gave the array +20.5 ps of setup
+at SS, +6.8 ps of hold at FF, 582.8 mW and a static drop of 1.36% on VDD
+and 1.67% on VSS, against 2%. The release run of 1.1, ``make
+signoff`` from a clean checkout of one commit for all three sets, has not
+been made yet, so no release commit is named here.
+
+6.2 Changes from release 1.0
+----------------------------
+
+========================================  ======================================================
+Change                                    Reason, from the report that found it
+========================================  ======================================================
+Synthesis at 1.000 ns on the updated kit  The grade's clock; the tile then met it at placement
+Trace lane budgets 540 ps in the tile     The shorter hop at 1,000 ps (*Tile port budgets*, 7)
+Strobe and reset budgets 500 ps           The array's reset reached the far column 477 ps
+                                          after the mean arrival
+Shared outputs buffered on the port side  The router's view gave three outputs 330 ps too much
+Port buffers kept, slew mended with       Setup repair took a port buffer out, and hold repair
+``scan_en`` free                          left 535 ps of slew on the ``scan_en`` tree
+Three more M5 pairs in the tile           1.22% of static drop at 1.0 GHz, 0.66% after
+Timing ECO rounds on the routed array     Estimates and extraction differed by tens of ps
+Output margins in the array ECO           Flat timing's mean lay 30 to 40 ps from the array's
+========================================  ======================================================
+
+6.3 Sign-off
+------------
+
+==========  ==============  =============================================
+Level       Verdict         Open
+==========  ==============  =============================================
+tile_1ghz   SIGNOFF PASS    nothing (run G14)
+array_1ghz  SIGNOFF FAIL    mutants alone (run G15), which stands open with
+                            its 'tool:' row (run G16)
+==========  ==============  =============================================
+
+Every own check of the grade passed on the build of run G13: scan shift
+through every chain, flat timing at SS, TT and FF (+23.3 ps setup and +5.5
+ps hold, 63.7 ps of skew), the targets (SLVT 3.2% of the tile's cells and
+1.5% of the array's), no banned cell, and both levels' hand-off views.
+
+6.4 Open items
+--------------
+
+One item of the grade stands in ``signoff/pending``:
+
+==================  ==============================================================================
+Item                Figure and cause
+==================  ==============================================================================
+array_1ghz:mutants  21 of 30 caught against 26, with control logic at 16 of 20 (run G15), as for
+                    release 1.0's array, whose RTL and bench the grade keeps. The report printed
+                    the same line, "survivors were not tried for differences that no output uses:
+                    the design is too large". The row was added after run G15 had read the list,
+                    so that run ended SIGNOFF FAIL on this item alone; run G16, the mutants
+                    alone with the row, gave it as open. The RTL assertions and invariants of
+                    array:mutants stand in (*Testbench runs*, section 6).
+==================  ==============================================================================
+
+Other limits of the grade:
+
+* The release run from a clean checkout is still to be made (section 6.1).
+* The port paths of the array keep 5 to 25 ps in flat timing, and the ECO
+  reaches them with output margins that estimate the flat run's mean.
+* DRC checks the deck's draw of one fifth of each die's windows, as in
+  release 1.0.

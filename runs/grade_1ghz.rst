@@ -296,6 +296,14 @@ netlists and both levels' hand-off views.
 6 Sign-off
 ==========
 
+.. image:: images/array_1ghz_routed.png
+   :width: 700
+   :alt: Routed array of the 1.0 GHz grade, the same outline and tile places as release 1.0
+
+*The routed array of run G13 (``make grade-array`` on commit 8372133), whose
+outline, pins and tile places are release 1.0's.*
+
+
 Runs G14 and G15 are given in the README and in the release notes of 1.1.
 
 7 Not checked
