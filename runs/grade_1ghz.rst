@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. grade_1ghz.rst : runs G1 to G15, the 1.0 GHz grade
+.. grade_1ghz.rst : runs G1 to G16, the 1.0 GHz grade
 .. ===========================================================================
 
 =====================================
-Runs G1 to G15: the 1.0 GHz grade
+Runs G1 to G16: the 1.0 GHz grade
 =====================================
 
 1 Runs
@@ -36,6 +36,7 @@ G12  Tile and array rebuilt with those fixes          8372133    flat timing, se
 G13  Array ECO with the output setup margin           8372133    flat setup passes, section 5
 G14  Tile whole sign-off, ``--record``                8372133    section 6
 G15  Array whole sign-off, ``--record``               8372133    section 6
+G16  Array mutants alone, with the pending row        170f8a4    section 6
 ===  ===============================================  =========  ======================================
 
 Run G3 timed the build of run G1 with the configuration of commit 52d6d06.
@@ -304,7 +305,36 @@ netlists and both levels' hand-off views.
 outline, pins and tile places are release 1.0's.*
 
 
-Runs G14 and G15 are given in the README and in the release notes of 1.1.
+Runs G14 and G15 signed off the build of run G13 with seven and eight
+cores, each with ``--record``, the tile first, since the array counts each
+tile with the power of the tile's own run. A first start of run G15 beside
+the unfinished tile run counted the tiles' power from their Liberty alone
+and was stopped. The tile's run took 28 minutes and the array's 67.
+
+==============================  ==================  ==================
+Figure                          tile_1ghz (G14)     array_1ghz (G15)
+==============================  ==================  ==================
+Verdict                         SIGNOFF PASS        SIGNOFF FAIL
+Checks passed                   28                  28, mutants failed
+Setup at SS, hold at FF         +45.3 ps, +10.2 ps  +20.5 ps, +6.8 ps
+Power                           71.7 mW             582.8 mW
+Static drop                     0.66%               1.36% VDD, 1.67% VSS
+Mutants, full and control       26 of 30, 19 of 20  21 of 30, 16 of 20
+Bench, all runs                 12.4 s              36.2 s
+Clock skew, port skew           19.3 ps, 9.4 ps     66.4 ps, 45.3 ps
+Iteration time                  4,663 ns            4,751 ns
+==============================  ==================  ==================
+
+The array's mutant check printed the same line as release 1.0's::
+
+    fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+    note: survivors were not tried for differences that no output uses: the design is too large
+
+so the item stands as the same 'tool:' row (``array_1ghz:mutants``). The row
+was added a minute after run G15 had read the list, which therefore ended
+FAIL on that item alone. Run G16 ran the mutants alone with the row and
+gave ``OPEN  mutants``, with the same 21 of 30. The port skew of 45.3 ps is
+within the 50 ps (5% of the period) that sign-off allows at 1.000 ns.
 
 7 Not checked
 =============
