@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. grade_1ghz.rst : runs G1 to G16, the 1.0 GHz grade
+.. grade_1ghz.rst : runs G1 to G17, the 1.0 GHz grade
 .. ===========================================================================
 
 =====================================
-Runs G1 to G16: the 1.0 GHz grade
+Runs G1 to G17: the 1.0 GHz grade
 =====================================
 
 1 Runs
@@ -37,6 +37,7 @@ G13  Array ECO with the output setup margin           8372133    flat setup pass
 G14  Tile whole sign-off, ``--record``                8372133    section 6
 G15  Array whole sign-off, ``--record``               8372133    section 6
 G16  Array mutants alone, with the pending row        170f8a4    section 6
+G17  Tile DRC draws with seeds 1 and 2                8b101bd    section 6
 ===  ===============================================  =========  ======================================
 
 Run G3 timed the build of run G1 with the configuration of commit 52d6d06.
@@ -335,6 +336,19 @@ was added a minute after run G15 had read the list, which therefore ended
 FAIL on that item alone. Run G16 ran the mutants alone with the row and
 gave ``OPEN  mutants``, with the same 21 of 30. The port skew of 45.3 ps is
 within the 50 ps (5% of the period) that sign-off allows at 1.000 ns.
+
+Run G17 drew two more sets of the tile's DRC windows (``--only drc --seed
+1`` and ``--seed 2``), both clean outside the stock rules. With run G14's
+draw they covered at least 132 of the tile's 352 windows
+(``scripts/drc_windows.py``)::
+
+    build/signoff/tile_1ghz: 71 cuts, 70 windows placed
+    build/signoff/tile_1ghz.drc_seed1: 71 cuts, 70 windows placed
+    build/signoff/tile_1ghz.drc_seed2: 71 cuts, 71 windows placed
+    union: 132 of 352 windows (37.5%)
+
+The array of the grade has had only the deck's own draw of 602 of its
+3,008 windows (runs G15 and 27).
 
 7 Not checked
 =============
