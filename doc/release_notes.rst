@@ -110,15 +110,17 @@ and release 1.0's RTL, constraints and layout scripts, and its databases,
 stay as they were. The grade has its own constraints
 (``constraints/grade_1ghz/``), its own scripts where a stage differs
 (``flow/tile_1ghz/``, ``flow/array_1ghz/``) and its own build folders
-(``build/tile_1ghz``, ``build/array_1ghz``). *Runs G1 to G15* record how it
+(``build/tile_1ghz``, ``build/array_1ghz``). *Runs G1 to G17* record how it
 was closed.
 
-The figures below come from the whole sign-off runs G14 and G15, made on
-commit 8372133 in a working build. Run G15 gave the array +20.5 ps of setup
-at SS, +6.8 ps of hold at FF, 582.8 mW and a static drop of 1.36% on VDD
-and 1.67% on VSS, against 2%. The release run of 1.1, ``make
-signoff`` from a clean checkout of one commit for all three sets, has not
-been made yet, so no release commit is named here.
+The release commit of 1.1 is 170f8a4. Run 27, ``make signoff
+SIGNOFF_SETS=1ghz`` from a clean checkout of it (``runs/release_1ghz.rst``),
+built the grade byte for byte as the working build of runs G13 to G15 and
+gave the verdicts of section 6.3. The other half of the release run, the
+frozen and ECO sets on the same commit, has not been run yet. Run 27
+repeated the figures of the whole runs G14 and G15: the array met setup by
++20.5 ps at SS and hold by +6.8 ps at FF, drew 582.8 mW and dropped 1.36% on
+VDD and 1.67% on VSS, against 2%.
 
 6.2 Changes from release 1.0
 ----------------------------
@@ -144,9 +146,9 @@ Output margins in the array ECO           Flat timing's mean lay 30 to 40 ps fro
 ==========  ==============  =============================================
 Level       Verdict         Open
 ==========  ==============  =============================================
-tile_1ghz   SIGNOFF PASS    nothing (run G14)
-array_1ghz  SIGNOFF FAIL    mutants alone (run G15), which stands open with
-                            its 'tool:' row (run G16)
+tile_1ghz   SIGNOFF PASS    nothing (runs G14 and 27)
+array_1ghz  SIGNOFF OPEN    mutants ('tool:' row, run 27; run G15 ended
+                            FAIL on it before its row existed)
 ==========  ==============  =============================================
 
 Every own check of the grade passed on the build of run G13: scan shift
@@ -173,7 +175,8 @@ array_1ghz:mutants  21 of 30 caught against 26, with control logic at 16 of 20 (
 
 Other limits of the grade:
 
-* The release run from a clean checkout is still to be made (section 6.1).
+* The frozen and ECO half of the release run on commit 170f8a4 is still to
+  be made (section 6.1).
 * The port paths of the array keep 5 to 25 ps in flat timing, and the ECO
   reaches them with output margins that estimate the flat run's mean.
 * DRC checks the deck's draw of one fifth of each die's windows, as in

@@ -81,6 +81,8 @@ G14  tile_1ghz whole run, --record   8372133    54,556        0 (+45)   0       
 G15  array_1ghz whole run, --record  8372133    25,636        0 (+20)   0         0 (+6.8)   0         0      3,814        grade_1ghz
 G16  array_1ghz mutants alone        170f8a4    .             .         .         .          .         .      .            grade_1ghz
 G17  Tile DRC draws, seeds 1 and 2   8b101bd    .             .         .         .          .         0      .            grade_1ghz
+27   make signoff, set 1ghz: tile    170f8a4    54,556        0 (+45)   0         0 (+10.2)  0         0      7,545        release_1ghz
+27   make signoff, set 1ghz: array   170f8a4    25,636        0 (+20)   0         0 (+6.8)   0         0      3,814        release_1ghz
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.
