@@ -205,10 +205,14 @@ SIGNOFF_LOGS   := build/signoff_logs
 # A whole run of one configuration. OPEN exits 0 like PASS, so the verdict
 # line is read, and anything but SIGNOFF PASS is listed as failed.
 # $(call signoff_level,NAME)
-signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) \
-	    > $(SIGNOFF_LOGS)/signoff_$(1).log 2>&1; tail -3 $(SIGNOFF_LOGS)/signoff_$(1).log; \
+# A run that stops without a verdict line (a crash, or the kernel's
+# out-of-memory killer) is listed with its exit status.
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(or $(2),$(SIGNOFF_CORES)) --out build/signoff/$(1) \
+	    > $(SIGNOFF_LOGS)/signoff_$(1).log 2>&1; status=$$?; tail -3 $(SIGNOFF_LOGS)/signoff_$(1).log; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$(1).log || \
-	    echo "$(1) sign-off: $$(grep "^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$(1).log | tail -1)" >> $(SIGNOFF_FAILED)
+	    if grep -q "^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$(1).log; then \
+	        echo "$(1) sign-off: $$(grep "^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$(1).log | tail -1)" >> $(SIGNOFF_FAILED); \
+	    else echo "$(1) sign-off: stopped with exit status $$status and no verdict line" >> $(SIGNOFF_FAILED); fi
 
 # Own checks of one set, logged apart
 # $(call own_checks,SET)
@@ -231,13 +235,21 @@ SIGNOFF_ARRAY_PAIR = $(if $(call signoff_has,frozen),array) $(if $(call signoff_
 # its tile's power from the tile's report. The own checks run alone between
 # the tiles and the arrays: flat timing loads both levels' netlists, and
 # beside the two array runs the machine ran out of memory (run 20). The
-# frozen and the ECO array then run side by side, and the grade's array
-# alone after them, since three array runs do not fit in 47 GB.
-# SIGNOFF_CORES is the share of each run.
+# frozen and the ECO array run side by side only on a machine with at least
+# SIGNOFF_PAIR_GB of memory: on 47 GB the pair peaked at 46.5 GB (run 23),
+# and in run 28 the kernel stopped the ECO array's run for want of memory.
+# Elsewhere they run one after the other. The grade's array runs alone after
+# them. SIGNOFF_CORES is the share of each run that has another beside it,
+# and a run alone takes twice that (SIGNOFF_ALONE_CORES).
+SIGNOFF_PAIR_GB ?= 64
+SIGNOFF_MEM_GB  := $(shell awk '/^MemTotal/ {printf "%d", $$2 / 1048576}' /proc/meminfo)
+SIGNOFF_PAIR_SEP = $(if $(shell [ "$(SIGNOFF_MEM_GB)" -ge "$(SIGNOFF_PAIR_GB)" ] 2>/dev/null && echo yes),&,;)
+SIGNOFF_ALONE_CORES = $(shell echo $$(( 2 * $(SIGNOFF_CORES) )))
+SIGNOFF_PAIR_CORES = $(if $(filter &,$(SIGNOFF_PAIR_SEP)),$(SIGNOFF_CORES),$(SIGNOFF_ALONE_CORES))
 signoff:
 	@if [ "$$CI" = "true" ]; then echo "signoff: the full sign-off does not run in CI"; exit 1; fi
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED)
-	@echo "signoff: sets $(SIGNOFF_SETS)"
+	@echo "signoff: sets $(SIGNOFF_SETS); array pair $(if $(filter &,$(SIGNOFF_PAIR_SEP)),side by side,one after the other) ($(SIGNOFF_MEM_GB) GB, side by side from $(SIGNOFF_PAIR_GB) GB)"
 	$(if $(call signoff_has,frozen eco),$(MAKE) tile-gds tile-views || echo "frozen tile build" >> $(SIGNOFF_FAILED))
 	$(if $(call signoff_has,frozen eco),$(MAKE) array-gds || echo "frozen array build" >> $(SIGNOFF_FAILED))
 	$(MAKE) kit-update || echo "kit update" >> $(SIGNOFF_FAILED)
@@ -251,8 +263,8 @@ signoff:
 	$(MAKE) four-state || echo "four-state runs" >> $(SIGNOFF_FAILED)
 	$(foreach level,$(SIGNOFF_TILES),{ $(call signoff_level,$(level)); } &) wait
 	$(foreach set,$(SIGNOFF_SETS),$(call own_checks,$(set));) true
-	$(if $(strip $(SIGNOFF_ARRAY_PAIR)),$(foreach level,$(SIGNOFF_ARRAY_PAIR),{ $(call signoff_level,$(level)); } &) wait)
-	$(if $(call signoff_has,1ghz),$(call signoff_level,array_1ghz))
+	$(if $(strip $(SIGNOFF_ARRAY_PAIR)),$(foreach level,$(SIGNOFF_ARRAY_PAIR),{ $(call signoff_level,$(level),$(SIGNOFF_PAIR_CORES)); } $(SIGNOFF_PAIR_SEP)) wait)
+	$(if $(call signoff_has,1ghz),$(call signoff_level,array_1ghz,$(SIGNOFF_ALONE_CORES)))
 	@for set in $(SIGNOFF_SETS); do grep -E "^(chain|SCAN|[a-z]+_(SS|FF) |[0-9]+ passed)" $(SIGNOFF_LOGS)/own_$$set.log | \
 	    sed "s/^/$$set  /"; done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; sed "s/^/  /" $(SIGNOFF_FAILED); exit 1; fi
