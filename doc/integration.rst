@@ -125,7 +125,7 @@ section 4 are absolute and hold at 1.000 ns as they are, the register port
 and reg_clk are unchanged, and scan shift runs at 100 MHz as before. The
 chip's tree must meet the grade's insertion, which the table below gives
 as the arrival at the ``core_clk`` registers of both levels after the pin
-(flat timing of run G13, *Runs G1 to G17*, and of run 27).
+(flat timing of run G13, *Runs G1 to G18*, and of run 27).
 
 =========  ==================
 Corner     Arrival

@@ -41,7 +41,8 @@ layouts. Their timing views, SPEF and GDS are made from the updated kit.
 3 Sign-off
 ==========
 
-The table gives the verdict of each sign-off configuration in run 23.
+The table gives the verdict of each sign-off configuration in run 23, which
+run 28 gave again on the release commit of 1.1 (section 6.1).
 
 ==========  ==============  =============================================
 Level       Verdict         Open
@@ -110,17 +111,27 @@ and release 1.0's RTL, constraints and layout scripts, and its databases,
 stay as they were. The grade has its own constraints
 (``constraints/grade_1ghz/``), its own scripts where a stage differs
 (``flow/tile_1ghz/``, ``flow/array_1ghz/``) and its own build folders
-(``build/tile_1ghz``, ``build/array_1ghz``). *Runs G1 to G17* record how it
+(``build/tile_1ghz``, ``build/array_1ghz``). *Runs G1 to G18* record how it
 was closed.
 
-The release commit of 1.1 is 170f8a4. Run 27, ``make signoff
-SIGNOFF_SETS=1ghz`` from a clean checkout of it (``runs/release_1ghz.rst``),
-built the grade byte for byte as the working build of runs G13 to G15 and
-gave the verdicts of section 6.3. The other half of the release run, the
-frozen and ECO sets on the same commit, has not been run yet. Run 27
-repeated the figures of the whole runs G14 and G15: the array met setup by
-+20.5 ps at SS and hold by +6.8 ps at FF, drew 582.8 mW and dropped 1.36% on
-VDD and 1.67% on VSS, against 2%.
+The release commit of 1.1 is 170f8a4. Its release run is two runs of
+``make signoff`` from clean checkouts of it (``runs/release_1ghz.rst``):
+
+* Run 27, ``SIGNOFF_SETS=1ghz``, built the grade byte for byte as the
+  working build of runs G13 to G15 and gave the verdicts of section 6.3. It
+  repeated the figures of the whole runs G14 and G15: the array met setup by
+  +20.5 ps at SS and hold by +6.8 ps at FF, drew 582.8 mW and dropped 1.36%
+  on VDD and 1.67% on VSS, against 2%.
+* Run 28, ``SIGNOFF_SETS="frozen eco"``, rebuilt release 1.0's four
+  databases byte for byte as run 23 (tile netlist c83fac5e, array netlist
+  122ee7b3, DEFs e34819b0 and 28291153, each ECO DEF equal to its frozen
+  DEF), passed every own check of both sets, and gave the verdicts and
+  figures of run 23 (section 3). The kernel stopped its array_eco sign-off,
+  which ran beside the array's on the 47 GB machine, for want of memory;
+  that step was run again alone on the same clone and databases and gave
+  run 23's verdict and figures. ``make signoff`` has since run the two
+  arrays one after the other on a machine under 64 GB (commit 87f3a31,
+  after the release commit).
 
 6.2 Changes from release 1.0
 ----------------------------
@@ -175,9 +186,13 @@ array_1ghz:mutants  21 of 30 caught against 26, with control logic at 16 of 20 (
 
 Other limits of the grade:
 
-* The frozen and ECO half of the release run on commit 170f8a4 is still to
-  be made (section 6.1).
+* The release commit's ``make signoff`` signs off the frozen and the ECO
+  array side by side, which needs more than the 47 GB of the machine it ran
+  on: in run 28 one of the two was stopped for want of memory and was run
+  again alone. The scheduling was changed after the release commit.
 * The port paths of the array keep 5 to 25 ps in flat timing, and the ECO
   reaches them with output margins that estimate the flat run's mean.
 * DRC checks the deck's draw of one fifth of each die's windows, as in
-  release 1.0.
+  release 1.0. Further draws covered at least 132 of the tile's 352 windows
+  (run G17) and 1,260 of the array's 3,008 (run G18), all clean outside the
+  rules that stock blocks break too.

@@ -10,7 +10,7 @@ Implementation run table
 ======
 
 Each run below was made from the commit named, with eight router threads.
-Runs G1 to G15 are the 1.0 GHz grade, timed against 1,000 ps.
+Runs G1 to G18 are the 1.0 GHz grade, timed against 1,000 ps.
 Setup slack is at SS with 5% OCV and 35 ps uncertainty, hold at FF. Before the
 clock tree, slack is by ideal clocks. Area is the standard-cell area without
 macros. A record of each run that decided something follows the table.
@@ -81,8 +81,14 @@ G14  tile_1ghz whole run, --record   8372133    54,556        0 (+45)   0       
 G15  array_1ghz whole run, --record  8372133    25,636        0 (+20)   0         0 (+6.8)   0         0      3,814        grade_1ghz
 G16  array_1ghz mutants alone        170f8a4    .             .         .         .          .         .      .            grade_1ghz
 G17  Tile DRC draws, seeds 1 and 2   8b101bd    .             .         .         .          .         0      .            grade_1ghz
+G18  Array DRC draws, seeds 1 and 2  9160ae6    .             .         .         .          .         0      .            grade_1ghz
 27   make signoff, set 1ghz: tile    170f8a4    54,556        0 (+45)   0         0 (+10.2)  0         0      7,545        release_1ghz
 27   make signoff, set 1ghz: array   170f8a4    25,636        0 (+20)   0         0 (+6.8)   0         0      3,814        release_1ghz
+28   make signoff: tile              170f8a4    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        release_1ghz
+28   make signoff: tile_eco          170f8a4    53,687        0 (+114)  0         0 (+8.4)   0         0      7,514        release_1ghz
+28   make signoff: own checks, both  170f8a4    .             0 (+63)   0         0 (+6.9)   .         .      .            release_1ghz
+28   make signoff: array             170f8a4    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release_1ghz
+28   array_eco again, alone          170f8a4    24,689        0 (+82)   0         0 (+9.0)   0         0      3,771        release_1ghz
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.

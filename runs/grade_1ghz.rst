@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. grade_1ghz.rst : runs G1 to G17, the 1.0 GHz grade
+.. grade_1ghz.rst : runs G1 to G18, the 1.0 GHz grade
 .. ===========================================================================
 
 =====================================
-Runs G1 to G17: the 1.0 GHz grade
+Runs G1 to G18: the 1.0 GHz grade
 =====================================
 
 1 Runs
@@ -38,6 +38,7 @@ G14  Tile whole sign-off, ``--record``                8372133    section 6
 G15  Array whole sign-off, ``--record``               8372133    section 6
 G16  Array mutants alone, with the pending row        170f8a4    section 6
 G17  Tile DRC draws with seeds 1 and 2                8b101bd    section 6
+G18  Array DRC draws with seeds 1 and 2               9160ae6    section 6
 ===  ===============================================  =========  ======================================
 
 Run G3 timed the build of run G1 with the configuration of commit 52d6d06.
@@ -347,8 +348,25 @@ draw they covered at least 132 of the tile's 352 windows
     build/signoff/tile_1ghz.drc_seed2: 71 cuts, 71 windows placed
     union: 132 of 352 windows (37.5%)
 
-The array of the grade has had only the deck's own draw of 602 of its
-3,008 windows (runs G15 and 27).
+Run G18 drew two more sets of the array's windows on the layout of runs
+G15 and 27 (DEF ed2b527b), each alone on the machine. It ran from a
+working tree whose sign-off configuration and limits were those of commit
+9160ae6, the table's commit::
+
+    signoff run signoff/array_1ghz.toml -j 14 --only drc --seed 1 --out build/signoff/array_1ghz.drc_seed1
+    signoff run signoff/array_1ghz.toml -j 14 --only drc --seed 2 --out build/signoff/array_1ghz.drc_seed2
+
+Both passed, with no marker outside the 16 rules that stock blocks break
+too, in 2,236 s and 2,022 s. A first start of the two side by side at four
+cores each was stopped after about 100 windows each, since it would have
+run past the time left to record it, and gave no result. With the deck's
+own draw of run G15 they covered at least 1,260 of the array's 3,008 windows
+(41.9%)::
+
+    build/signoff/array_1ghz: 602 cuts, 600 windows placed
+    build/signoff/array_1ghz.drc_seed1: 602 cuts, 601 windows placed
+    build/signoff/array_1ghz.drc_seed2: 602 cuts, 602 windows placed
+    union: 1260 of 3008 windows (41.9%)
 
 7 Not checked
 =============
