@@ -227,12 +227,15 @@ own_checks = { $(MAKE) SET=$(1) scan-shift || echo "$(1) scan shift" >> $(SIGNOF
 SIGNOFF_SETS ?= frozen eco 1ghz
 signoff_has = $(filter $(1),$(SIGNOFF_SETS))
 
-SIGNOFF_TILES = $(if $(call signoff_has,frozen),tile) $(if $(call signoff_has,eco),tile_eco) \
-	$(if $(call signoff_has,1ghz),tile_1ghz)
+SIGNOFF_TILE_PAIR = $(if $(call signoff_has,frozen),tile) $(if $(call signoff_has,eco),tile_eco)
 SIGNOFF_ARRAY_PAIR = $(if $(call signoff_has,frozen),array) $(if $(call signoff_has,eco),array_eco)
 
-# The tiles of every set run side by side first, since each array run reads
-# its tile's power from the tile's report. The own checks run alone between
+# The tiles of every set run first, since each array run reads its tile's
+# power from the tile's report. The frozen and the ECO tile run side by
+# side, and the grade's tile beside them only from SIGNOFF_PAIR_GB of memory:
+# on 47 GB the three tile runs and a CI run beside them took all the memory
+# and the kernel stopped the ECO tile's run (run 29). Elsewhere the grade's
+# tile runs alone after the pair. The own checks run alone between
 # the tiles and the arrays: flat timing loads both levels' netlists, and
 # beside the two array runs the machine ran out of memory (run 20). The
 # frozen and the ECO array run side by side only on a machine with at least
@@ -246,6 +249,10 @@ SIGNOFF_MEM_GB  := $(shell awk '/^MemTotal/ {printf "%d", $$2 / 1048576}' /proc/
 SIGNOFF_PAIR_SEP = $(if $(shell [ "$(SIGNOFF_MEM_GB)" -ge "$(SIGNOFF_PAIR_GB)" ] 2>/dev/null && echo yes),&,;)
 SIGNOFF_ALONE_CORES = $(shell echo $$(( 2 * $(SIGNOFF_CORES) )))
 SIGNOFF_PAIR_CORES = $(if $(filter &,$(SIGNOFF_PAIR_SEP)),$(SIGNOFF_CORES),$(SIGNOFF_ALONE_CORES))
+SIGNOFF_TILES_BIG = $(foreach level,$(SIGNOFF_TILE_PAIR) $(if $(call signoff_has,1ghz),tile_1ghz),\
+	{ $(call signoff_level,$(level)); } &) wait
+SIGNOFF_TILES_SMALL = $(foreach level,$(SIGNOFF_TILE_PAIR),{ $(call signoff_level,$(level)); } &) wait; \
+	$(if $(call signoff_has,1ghz),$(call signoff_level,tile_1ghz,$(SIGNOFF_ALONE_CORES)))
 signoff:
 	@if [ "$$CI" = "true" ]; then echo "signoff: the full sign-off does not run in CI"; exit 1; fi
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED)
@@ -261,7 +268,7 @@ signoff:
 	$(if $(call signoff_has,1ghz),$(MAKE) grade-array || echo "1.0 GHz array build" >> $(SIGNOFF_FAILED))
 	$(if $(call signoff_has,1ghz),$(MAKE) check-banned-grade || echo "banned cells of the 1.0 GHz netlists" >> $(SIGNOFF_FAILED))
 	$(MAKE) four-state || echo "four-state runs" >> $(SIGNOFF_FAILED)
-	$(foreach level,$(SIGNOFF_TILES),{ $(call signoff_level,$(level)); } &) wait
+	$(if $(filter &,$(SIGNOFF_PAIR_SEP)),$(SIGNOFF_TILES_BIG),$(SIGNOFF_TILES_SMALL))
 	$(foreach set,$(SIGNOFF_SETS),$(call own_checks,$(set));) true
 	$(if $(strip $(SIGNOFF_ARRAY_PAIR)),$(foreach level,$(SIGNOFF_ARRAY_PAIR),{ $(call signoff_level,$(level),$(SIGNOFF_PAIR_CORES)); } $(SIGNOFF_PAIR_SEP)) wait)
 	$(if $(call signoff_has,1ghz),$(call signoff_level,array_1ghz,$(SIGNOFF_ALONE_CORES)))
