@@ -133,6 +133,22 @@ The release commit of 1.1 is 170f8a4. Its release run is two runs of
   arrays one after the other on a machine under 64 GB (commit 87f3a31,
   after the release commit).
 
+Runs 29 and 30 ran ``make signoff`` with all three sets from clean checkouts
+of two later commits, which change only its scheduling and the records, on a
+new 15-core, 47 GB machine (*Runs 27 to 30: release runs of 1.1*, sections 6
+to 8). Both built all eight netlists and DEFs byte for byte as runs 27 and
+28. Run 29 was stopped after the kernel stopped its ECO tile's sign-off for
+want of memory, with three tile runs and a CI run side by side; commit
+1970675 runs the grade's tile after the other two on such a machine. Run 30,
+of commit 1970675, gave tile, tile_eco and tile_1ghz the verdicts and
+figures of runs 27 and 28, passed every own check of the three sets, and
+signed off the frozen array, one after the other with the ECO array and
+without a memory stop, with run 28's verdict and figures. The array_eco
+sign-off was stopped by hand in its DRC, after all 602 windows had been
+drawn and every other group had given run 28's results, before its verdict
+line, and the grade's array was not started, so run 30 gave no whole release
+run.
+
 6.2 Changes from release 1.0
 ----------------------------
 
@@ -189,7 +205,11 @@ Other limits of the grade:
 * The release commit's ``make signoff`` signs off the frozen and the ECO
   array side by side, which needs more than the 47 GB of the machine it ran
   on: in run 28 one of the two was stopped for want of memory and was run
-  again alone. The scheduling was changed after the release commit.
+  again alone. The scheduling was changed after the release commit
+  (commits 87f3a31 and 1970675), and no run of ``make signoff`` has yet
+  given all six verdicts from one clean checkout: run 30, with the new
+  scheduling, signed off the three tiles and the frozen array, and was
+  stopped by hand in the ECO array's DRC, before its verdict.
 * The port paths of the array keep 5 to 25 ps in flat timing, and the ECO
   reaches them with output margins that estimate the flat run's mean.
 * DRC checks the deck's draw of one fifth of each die's windows, as in

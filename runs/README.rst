@@ -89,6 +89,13 @@ G18  Array DRC draws, seeds 1 and 2  9160ae6    .             .         .       
 28   make signoff: own checks, both  170f8a4    .             0 (+63)   0         0 (+6.9)   .         .      .            release_1ghz
 28   make signoff: array             170f8a4    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release_1ghz
 28   array_eco again, alone          170f8a4    24,689        0 (+82)   0         0 (+9.0)   0         0      3,771        release_1ghz
+29   make signoff, all: stopped      99403b9    .             .         .         .          .         .      .            release_1ghz
+30   make signoff: tile              1970675    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        release_1ghz
+30   make signoff: tile_eco          1970675    53,687        0 (+114)  0         0 (+8.4)   0         0      7,514        release_1ghz
+30   make signoff: tile_1ghz         1970675    54,556        0 (+45)   0         0 (+10.2)  0         0      7,545        release_1ghz
+30   make signoff: own checks, all   1970675    .             0 (+23)   0         0 (+5.5)   .         .      .            release_1ghz
+30   make signoff: array             1970675    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release_1ghz
+30   make signoff: array_eco, stop   1970675    .             .         .         .          .         .      .            release_1ghz
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.

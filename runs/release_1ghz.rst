@@ -1,14 +1,18 @@
 .. ===========================================================================
-.. release_1ghz.rst : runs 27 and 28, the release run of 1.1
+.. release_1ghz.rst : runs 27 to 30, the release runs of 1.1
 .. ===========================================================================
 
 ======================================
-Runs 27 and 28: release run of 1.1
+Runs 27 to 30: release runs of 1.1
 ======================================
 
 The release run of 1.1 is two runs of ``make signoff`` from clean clones of
 the release commit 170f8a4, one for each half of the sets: run 27 with the
-1.0 GHz grade, and run 28 with the frozen and ECO sets of release 1.0.
+1.0 GHz grade, and run 28 with the frozen and ECO sets of release 1.0
+(sections 1 to 5). Runs 29 and 30 ran ``make signoff`` with all three sets
+from clean clones of two later commits, which change only its scheduling
+and the records, on a new machine; neither gave all six verdicts
+(sections 6 to 8).
 
 1 Run 27, the grade's set
 =========================
@@ -187,3 +191,142 @@ array_1ghz. The lock check was N/A in both clones, which have no lock
 beside them; CI compares the limits with the lock. One step of run 28, the
 array_eco sign-off, had to be run again alone after the out-of-memory stop
 of section 3, on the same clone and databases.
+
+6 Run 29, all three sets, stopped
+=================================
+
+Run 29 was ``make signoff SIGNOFF_CORES=7`` with all three sets, from a
+clean clone of commit 99403b9, on a new 15-core, 47 GB machine. A CI run of
+the same commit (``.ci/run`` from another clean clone, with an empty home
+folder) ran beside it from its start and passed in 40 minutes.
+
+The builds of all three sets took 20 minutes and came out byte for byte as
+the netlists and DEFs of runs 27 and 28: tile netlist c83fac5e, array
+netlist 122ee7b3, tile DEF e34819b0, array DEF 28291153, each ECO DEF equal
+to its frozen DEF, 1.0 GHz tile netlist 00531244 and DEF a88d1d71, 1.0 GHz
+array netlist 19f3d313 and DEF ed2b527b. The four-state runs passed. The
+three tile sign-offs (tile, tile_eco and tile_1ghz) then started side by
+side at 13:58, seven cores each, as that commit's ``make signoff`` ran them.
+
+Used memory rose from 3 GB to the whole 47 GB in ten minutes, with the
+CI run's array check and benches beside the three tiles. At 14:07 the
+kernel's out-of-memory killer stopped the tile_eco sign-off's own process
+(7.0 GB resident); its log ends after the structure group, with no verdict
+line. The run was stopped by hand at 14:36, when the tile and tile_1ghz
+sign-offs had passed 22 and 23 groups, since its release run could no
+longer be whole. It gave no verdict.
+
+The cause is the tiles' memory: in run 30, two tile sign-offs side by side
+alone peaked at 39 GB. Since commit 1970675 the grade's tile runs after
+the frozen and the ECO tile on a machine under ``SIGNOFF_PAIR_GB``, alone
+with twice ``SIGNOFF_CORES``, and run 30 had nothing running beside it.
+
+7 Run 30, all three sets
+========================
+
+Run 30 is ``make signoff SIGNOFF_CORES=7`` with all three sets, from a
+clean clone of commit 1970675, on the machine of run 29, with nothing else
+running beside it::
+
+    git clone /path/to/repository release && cd release
+    make signoff SIGNOFF_CORES=7
+
+That commit's ``make signoff`` signs off the frozen and the ECO tile side
+by side with seven cores each, then the grade's tile alone with fourteen,
+the own checks of the three sets, and then the frozen, the ECO and the
+grade's array one after the other with fourteen cores each, since the
+machine has less than 64 GB. All eight netlists and DEFs came out byte for
+byte as in runs 27 to 29, and each ECO DEF equal to its frozen DEF.
+
+=======================  ==============  ===========
+Step                     Started         Minutes
+=======================  ==============  ===========
+Builds and four-state    14:37           20
+tile and tile_eco        14:57           42
+tile_1ghz, alone         15:39           22
+Own checks, three sets   16:01           14
+array, alone             16:15           77
+array_eco, alone         17:32           75, stopped
+array_1ghz, alone        not started     .
+=======================  ==============  ===========
+
+Used memory peaked at 39.1 GB with the two tiles side by side and at
+29.1 GB in the array runs, and the kernel stopped nothing.
+
+The run did not end. The array_eco sign-off was stopped by hand at 18:47,
+75 minutes in and a few minutes before its end, since the wait set for its
+verdict line was too short. Its DRC had drawn all 602 windows, and every
+other group had ended as in run 28: 24 passed, three were not applicable,
+and the frozen and mutant items were open on their 'tool:' rows, with the
+lines that the rows quote; the bench passed 16 of 16 with the note "the runs
+took 52 s in all". It left no verdict line and no report. The grade's array
+was then not started: alone on this machine an array takes about 76
+minutes, which would have ended after the time left to record the run. Its
+sign-off on the same databases, byte for byte, is run 27's.
+
+The steps took longer than on the machine of runs 27 and 28: the tile pair
+took 42 minutes against 25, and the grade's tile alone with fourteen cores
+took as long as it had alone with seven there.
+
+8 Results of run 30
+===================
+
+==========  ==============  ===================================================================
+Level       Verdict         Open
+==========  ==============  ===================================================================
+tile        SIGNOFF PASS    nothing (28 passed)
+tile_eco    SIGNOFF OPEN    frozen (28 passed)
+tile_1ghz   SIGNOFF PASS    nothing (28 passed)
+array       SIGNOFF OPEN    mutants, 21 of 30 caught (28 passed)
+array_eco   no verdict      stopped by hand in its DRC (section 7)
+array_1ghz  not run         stopped before its start (section 7)
+==========  ==============  ===================================================================
+
+The verdict lines were::
+
+    SIGNOFF PASS tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN tile_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tile_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN array (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The open items are 'tool:' rows of ``signoff/pending``, and each log
+printed again the line its row quotes: "frozen.start is the final layout
+itself" for the ECO configurations and "survivors were not tried for
+differences that no output uses: the design is too large" for the arrays.
+
+==========================  ==============  ==============  ==============  ==============  ==============
+Figure                      tile            tile_eco        tile_1ghz       array           array_eco
+==========================  ==============  ==============  ==============  ==============  ==============
+Setup, func, SS             +120.1 ps       +114.4 ps       +45.3 ps        +86.7 ps        .
+Hold, FF                    +7.8 ps         +8.4 ps         +10.2 ps        +8.4 ps         .
+IR drop, VDD and VSS        0.89%, 0.76%    0.92%, 0.78%    0.66%, 0.61%    1.23%, 1.52%    .
+Power                       65.08 mW        65.28 mW        71.73 mW        527.95 mW       .
+Mutants, all and control    26/30, 19/20    26/30, 19/20    26/30, 19/20    21/30, 16/20    21/30, 16/20
+Gate simulation runs        16 of 16        16 of 16        16 of 16        24 of 24        24 of 24
+Line coverage               100%            100%            100%            99.9%           .
+DRC windows                 71 of 352       71 of 352       71 of 352       602 of 3,008    .
+Bench, all runs             19.4 s          19.0 s          18.6 s          45.6 s          52 s
+==========================  ==============  ==============  ==============  ==============  ==============
+
+Every figure but the bench times equals that of runs 27 and 28. The
+array_eco column holds only what its log printed before it was stopped,
+since the command writes its figures into the report at the end. The bench
+times are sums of the runs' walltimes, and all are longer on this machine.
+The array's runs took 45.6 s and array_eco's 52 s, each alone on the
+machine, over the 40 s that the command advises; both bench checks passed,
+with the note "the runs took 46 s in all; over 40 s makes gatesim and
+mutants slow" (52 s for array_eco). On the machine of runs 27 and 28 the
+same runs took 31.7 to 37.2 s.
+
+The own checks passed on all three sets: scan shift through every chain,
+the four-state runs, flat timing and skew, the seven targets, banned cells
+and the ECO layouts against the frozen ones, and the three sets of hand-off
+views. Flat timing gave the figures of runs 27 and 28:
+
+==================  ==========  =========  ==========
+Set                 Setup (ps)  Hold (ps)  Skew (ps)
+==================  ==========  =========  ==========
+Frozen, installed   +75.7       +6.9       79.1
+ECO, updated kit    +62.5       +7.5       84.4
+1.0 GHz grade       +23.3       +5.5       63.7
+==================  ==========  =========  ==========
