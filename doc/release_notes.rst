@@ -210,6 +210,11 @@ Other limits of the grade:
   given all six verdicts from one clean checkout: run 30, with the new
   scheduling, signed off the three tiles and the frozen array, and was
   stopped by hand in the ECO array's DRC, before its verdict.
+* On the machine of runs 29 and 30 the array bench's runs took 45.6 s
+  (array) and 52 s (array_eco), each alone, against 31.7 to 37.2 s on the
+  machine of runs 27 and 28; the command advises at most 40 s, and its bench
+  check passed with the note "over 40 s makes gatesim and mutants slow".
+  The bench is locked and unchanged.
 * The port paths of the array keep 5 to 25 ps in flat timing, and the ECO
   reaches them with output margins that estimate the flat run's mean.
 * DRC checks the deck's draw of one fifth of each die's windows, as in
