@@ -56,8 +56,8 @@ scan_out             out   9      .         Scan chain outputs
 ===================  ====  =====  ========  ==================================================
 
 Scan chains 0 to 7 are clocked by ``core_clk`` and chain 8 by ``reg_clk``.
-Chain k (0 to 7) runs through the top's own segment k and then through the
-eight chains of tile k in order. The scan outputs are driven low in the RTL
+Chain k (0 to 7) runs through the eight chains of tile k in order and then
+through the top's own segment k. The scan outputs are driven low in the RTL
 and are connected when the chains are stitched.
 
 2.1 Frame link
@@ -70,6 +70,10 @@ only once the reference symbol of that beat has been received. ``frm_ready``
 is low while ``run_enable`` (CONTROL bit 0) is clear, while no tile can take a
 frame, while the reference symbol is missing, and while the core domain is in
 reset.
+
+A frame takes a free tile when its first beat is offered while
+``run_enable`` is set, before that beat is accepted and even while its
+reference symbol is missing. From then on that tile is not idle.
 
 2.2 Reference link
 ------------------
@@ -249,6 +253,9 @@ Bits     Trailer field
 127:13   Zero
 =======  ==================================================================
 
+A frame's verdict follows CONTROL bits 1 and 2 as they are when its result
+record's last beat reaches the checker, before the host takes the trailer.
+
 A replay's record is classified like any other, and no verdict is sent for
 it. It counts only in REPLAYS, never in RESULTS, CORRECT, MISCORRECTED,
 FAILED, SYMBOL_ERRORS or ITERATIONS, so that those count each frame of the
@@ -318,7 +325,9 @@ which only some coefficients are 0 is not a code, and its decode outcome is
 not specified. Writes to other addresses are ignored.
 
 A release is taken when HOLD exists, its capture record has been sent in full,
-and no replay of it is queued or decoding. Otherwise it is refused and sets
+and no replay of it is queued or decoding. Draining ends when the tile has
+sent the record's last beat (TILE_STATUS bit 1), which can be before the host
+has taken it. Otherwise it is refused and sets
 status bit 5. A replay is taken when HOLD exists, its capture record has been
 sent in full, and no replay is queued or decoding. Otherwise it is refused and
 sets status bit 4. A taken replay is decoded after the decode in progress, ahead
@@ -354,8 +363,11 @@ Bits     Field
 6 Array registers
 =================
 
-Registers are 32 bits at byte addresses. Reads of unmapped addresses return
-zero, and writes to them or to read-only registers are ignored.
+Registers are 32 bits at byte addresses. Only the addresses in the table are
+mapped. Every other address, an unaligned one included, is unmapped. Reads of
+unmapped addresses return zero, and writes to them or to read-only registers
+are ignored. Bits that the table does not name read as zero and are ignored
+on write. A read of COMMAND returns zero.
 
 =============  ===============  ======  ========  ==========================================================
 Address        Name             Access  Reset     Function
@@ -380,11 +392,13 @@ Address        Name             Access  Reset     Function
 =============  ===============  ======  ========  ==========================================================
 
 Counters are 32 bits, wrap, and are cleared only by a reset of the core
-domain.
+domain. RESULTS to ITERATIONS, CAPTURES and REPLAYS count a record when the
+host takes its last beat.
 
 A write to BASE[k], or one that changes CONTROL bits 7:4, is forwarded to all
-tiles only while run_enable is clear and all tiles are idle. Otherwise the
-register keeps its old value and STATUS bit 1 is set. A write to CONTROL that
+tiles only while run_enable, as it was before the write, is clear and all
+tiles are idle. Otherwise the whole register, run_enable included, keeps its
+old value and STATUS bit 1 is set. A write to CONTROL that
 sets run_enable takes effect for the next frame beat. COMMAND is forwarded to
 the tile named in bits 2:0 as a write of its COMMAND register.
 
@@ -400,7 +414,7 @@ Case                                    Outcome
 ======================================  ====================================================================
 core_rst_n low                          frm_ready, ref_ready and host_valid are low from the moment of assertion, without waiting for a clock edge. Tiles, dealer, reference FIFO, checker, drain, counters and configuration return to their reset values. Records and frames in flight are lost.
 core_rst_n high again                   The synchronizer releases the domain on the second core_clk edge after the input rises. frm_ready and ref_ready stay low until run_enable is set; ref_ready rises in the cycle after the write that sets it. The links restart at the first beat of one frame (section 2.2). The first frame accepted has sequence number 0.
-reg_rst_n low                           csr_ack and csr_rdata are low. The register handshake state of both domains returns to idle. Decoding, links and counters continue unchanged.
+reg_rst_n low                           csr_ack and csr_rdata are low from the moment of assertion, without waiting for a clock edge. The register handshake state of both domains returns to idle. Decoding, links and counters continue unchanged.
 reg_rst_n high again                    The reg_clk domain is released on the second reg_clk edge. A request raised in the first reg_clk cycle after the release is served.
 Register access during a core reset     A request that reaches the core domain while it is in reset is held and performed after the release, so a read returns the register's reset value and a write takes effect. A write performed before the reset asserts is then cleared by it. For a write raised less than one reg_clk period plus four core_clk periods before the reset asserts, either order is possible. An acknowledge that was already high stays high until the host lowers csr_req. Every access is acknowledged exactly once.
 Register access during a reg reset      A request raised while reg_rst_n is low is not seen until the release. An access that was in progress when reg_rst_n fell is abandoned: a write may or may not have been performed.
