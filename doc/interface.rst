@@ -68,8 +68,8 @@ with ``frm_last`` on beat 255. Bits 127:120 of a beat are ignored. The array
 merges symbol n of the frame's reference into beat n, so a frame beat is taken
 only once the reference symbol of that beat has been received. ``frm_ready``
 is low while ``run_enable`` (CONTROL bit 0) is clear, while no tile can take a
-frame, while the reference symbol is missing, and while the core domain is in
-reset.
+frame, while the reference symbol is missing, while the core domain is in
+reset, and in the cycle in which a register write is forwarded to the tiles.
 
 A frame takes a free tile when its first beat is offered while
 ``run_enable`` is set, before that beat is accepted and even while its
@@ -132,6 +132,11 @@ them until ``csr_ack`` rises. The array performs the access, then raises
 once ``csr_ack`` is low. ``csr_rdata`` holds its value while ``csr_ack`` is
 high.
 
+No access waits for the frame, reference or host links. A COMMAND write is
+acknowledged once the tile has taken it, so a TILE_STATUS read after the
+acknowledge shows its effect. Outside a reset, ``csr_ack`` rises at most five
+``reg_clk`` periods plus 24 ``core_clk`` periods after ``csr_req``.
+
 2.5 Trace lanes
 ---------------
 
@@ -186,8 +191,10 @@ the header beat and the array sends no second frame until it has seen
 ``frm_free`` low and high again.
 
 A configuration write is one beat with ``frm_cfg`` high: bits 7:0 hold the
-tile register address and bits 39:8 the data. Configuration beats never occur
-inside a frame.
+tile register address and bits 39:8 the data. BASE and MAX_ITER writes never
+occur inside a frame. A COMMAND write can arrive between any two beats of a
+frame, also at the tile that is loading it, and is taken at once while the
+load goes on.
 
 3.2 Record beats
 ----------------
@@ -437,6 +444,7 @@ Capture verdict while HOLD exists                 The buffer becomes WAIT and th
 Release while a buffer is WAIT                    HOLD is freed and the oldest WAIT buffer becomes HOLD at once
 Records of several tiles ready together           Sent one whole record at a time, in an order that is free
 Results of frames in several tiles                Leave in completion order, which is free between tiles
-Frame beat and configuration write at a tile      Never together: the array sends neither inside the other
+COMMAND while a frame is loading at the tile      Taken at once between two frame beats, and the load goes on
+BASE or MAX_ITER write and a frame at a tile      Never together: these writes are forwarded only while no frame is open
 Reference beat ahead of its frame beat            Held in the reference FIFO, up to one frame
 ================================================  ===================================================================

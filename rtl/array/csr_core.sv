@@ -69,6 +69,11 @@ module csr_core #(
   localparam logic [4:0] TILE_MAX_ITER = 5'h10;
   localparam logic [4:0] TILE_COMMAND  = 5'h11;
 
+  // The select runs east through one spine register per column and the
+  // word comes back west the same way, so a read waits a fixed time after
+  // the select last changed: 2 x 4 columns plus the tile's own registers.
+  localparam int STATUS_WAIT = 15;
+
   // ==========================================================================
   // Handshake, reset with the register port
   // ==========================================================================
@@ -76,7 +81,8 @@ module csr_core #(
   typedef enum logic [1:0] {
     WAIT_REQUEST,
     PERFORM,
-    HOLD_ACK
+    HOLD_ACK,
+    FORWARD
   } handshake_state_t;
 
   handshake_state_t state;
@@ -87,6 +93,9 @@ module csr_core #(
   logic [13:0]      access_data;
   logic             needs_slot;
   logic             perform;
+  logic             write_command;
+  logic             command_done;
+  logic             core_running;
   logic [31:0]      read_value;
 
   sync_2ff u_request_sync (
@@ -96,14 +105,31 @@ module csr_core #(
     .q     (request_sync)
   );
 
+  // The core reset asserts asynchronously, and these registers outlive it.
+  // They see it only through this synchronizer, so that every input of
+  // theirs changes at a clock edge.
+  sync_2ff u_core_running_sync (
+    .clk   (clk),
+    .rst_n (handshake_rst_n),
+    .d     (rst_n),
+    .q     (core_running)
+  );
+
   // The access is performed once the core domain is out of reset, and a
   // write that forwards a configuration beat waits for a free slot. A tile
   // status read waits until the polled status word has come back from the
   // selected tile's column.
   logic             status_settled;
+  logic [3:0]       status_age;
 
-  assign perform = state == PERFORM && rst_n && !(needs_slot && cfg_valid)
+  assign perform = state == PERFORM && core_running && !(needs_slot && cfg_valid)
                 && !(select_tile_status && !access_write && !status_settled);
+
+  // A COMMAND is acknowledged once its beat has left the slot and the status
+  // poll has had the full wait since, which is longer than the beat's way to
+  // the farthest tile, so that a status read after it shows its effect.
+  assign write_command = access_write && access_address == ADDR_COMMAND;
+  assign command_done  = !cfg_valid && status_age == 4'(STATUS_WAIT);
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
@@ -118,10 +144,19 @@ module csr_core #(
           end
         end
         PERFORM: begin
-          if (perform) begin
+          if (perform && write_command) begin
+            state <= FORWARD;
+          end else if (perform) begin
             state       <= HOLD_ACK;
             acknowledge <= 1'b1;
             read_data   <= access_write ? 32'd0 : read_value;
+          end
+        end
+        FORWARD: begin
+          if (command_done) begin
+            state       <= HOLD_ACK;
+            acknowledge <= 1'b1;
+            read_data   <= '0;
           end
         end
         default: begin
@@ -181,13 +216,6 @@ module csr_core #(
   // Tile status poll
   // ==========================================================================
 
-  // The select runs east through one spine register per column and the
-  // word comes back west the same way, so a read waits a fixed time after
-  // the select last changed: 2 x 4 columns plus the tile's own registers.
-  localparam int STATUS_WAIT = 15;
-
-  logic [3:0] status_age;
-
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       status_select <= '0;
@@ -195,6 +223,8 @@ module csr_core #(
     end else if (state == PERFORM && select_tile_status && status_select != tile_index) begin
       status_select <= tile_index;
       status_age    <= '0;
+    end else if (state == FORWARD && cfg_valid) begin
+      status_age <= '0;
     end else if (status_age != 4'(STATUS_WAIT)) begin
       status_age <= status_age + 4'd1;
     end
@@ -279,7 +309,7 @@ module csr_core #(
       if (write_control && access_data[7:4] != max_iterations && config_open) begin
         cfg_valid <= 1'b1;
       end
-      if (perform && access_write && access_address == ADDR_COMMAND) begin
+      if (perform && write_command) begin
         cfg_valid <= 1'b1;
       end
     end
@@ -296,7 +326,7 @@ module csr_core #(
       cfg_tile  <= '0;
       slot_addr <= TILE_MAX_ITER;
       slot_data <= {7'd0, access_data[7:4]};
-    end else if (perform && access_write && access_address == ADDR_COMMAND) begin
+    end else if (perform && write_command) begin
       cfg_bcast <= 1'b0;
       cfg_tile  <= access_data[2:0];
       slot_addr <= TILE_COMMAND;
@@ -400,6 +430,40 @@ module csr_core #(
         ADDR_REF_LAST:      read_value = reference_last_errors;
         default:            read_value = '0;
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The checks wait until a reset has reached the unit, because gate-level
+  // runs start from any state. The registers drive nothing but the checks.
+  logic        checks_armed = 1'b0;
+  logic        perform_mid;
+  logic        command_done_mid;
+  logic [31:0] read_value_mid;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The handshake registers outlive a core reset, so their inputs may change
+  // only at rising edges. Each is taken at the falling edge and compared at
+  // the next rising one, which shows a change in the second half of a cycle.
+  always_ff @(negedge clk) begin
+    perform_mid      <= perform;
+    command_done_mid <= command_done;
+    read_value_mid   <= read_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed) begin
+      handshake_inputs_clocked: assert (perform == perform_mid && command_done == command_done_mid
+                                        && read_value == read_value_mid)
+        else $error("handshake_inputs_clocked: %m an input of the handshake registers changed between clock edges");
     end
   end
 

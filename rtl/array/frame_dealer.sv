@@ -54,6 +54,7 @@ module frame_dealer #(
   logic [31:0]      sequence_number;
   logic [2:0]       choice;
   logic             choice_found;
+  logic             link_ready;
   logic             take;
   logic             start;
   logic             send_cfg;
@@ -73,9 +74,10 @@ module frame_dealer #(
     end
   end
 
-  // Decisions of this cycle
-  assign take     = frm_valid && frm_ready;
-  assign send_cfg = !streaming && cfg_valid;
+  // Decisions of this cycle. A configuration beat goes first, also between
+  // the beats of a frame, so that a register write never waits for the link.
+  assign take     = frm_valid && link_ready;
+  assign send_cfg = cfg_valid;
   assign start    = !streaming && !cfg_valid && run_enable && frm_valid && choice_found;
 
   assign symbol_take = take;
@@ -111,10 +113,12 @@ module frame_dealer #(
     end
   end
 
-  // A frame beat is taken once its reference symbol is held. frm_ready is
-  // also gated by the asynchronously asserted core reset, a single AND
-  // after the registers.
-  assign frm_ready  = streaming && symbol_ready && run_enable && rst_n;
+  // A frame beat is taken once its reference symbol is held. Only the port
+  // is gated by the asynchronously asserted core reset, a single AND after
+  // the registers, so that the registers without a reset below see the
+  // reset at clock edges alone.
+  assign link_ready = streaming && !cfg_valid && symbol_ready && run_enable;
+  assign frm_ready  = link_ready && rst_n;
   assign frame_open = streaming;
 
   // Outbound beat
@@ -132,12 +136,12 @@ module frame_dealer #(
     bus_cfg   <= send_cfg;
     bus_last  <= take && beat_last;
     bus_bcast <= send_cfg && cfg_bcast;
-    if (streaming) begin
-      bus_tile <= tile;
-      bus_data <= {symbol, frm_list};
-    end else if (cfg_valid) begin
+    if (cfg_valid) begin
       bus_tile <= cfg_tile;
       bus_data <= {86'd0, cfg_data, cfg_addr};
+    end else if (streaming) begin
+      bus_tile <= tile;
+      bus_data <= {symbol, frm_list};
     end else begin
       bus_tile <= choice;
       bus_data <= {78'd0, sequence_number, 16'd0};

@@ -35,6 +35,7 @@ module ref_packer (
   logic [4:0]             write_index;
   logic [4:0]             write_next;
   logic                   write;
+  logic                   link_ready;
   logic                   ready_q;
   logic                   ready_next;
   logic                   enable_q;
@@ -65,7 +66,7 @@ module ref_packer (
   // Write side
   // ==========================================================================
 
-  assign write      = ref_valid && ref_ready;
+  assign write      = ref_valid && link_ready;
   assign write_next = (write_index == 5'(BEATS - 1)) ? 5'd0 : write_index + 5'd1;
 
   // Entries, each on its own gated clock
@@ -185,9 +186,12 @@ module ref_packer (
 
   // ref_ready waits for run_enable as frm_ready does, so that after a core
   // reset the reference link takes nothing until the host has started the
-  // run and both links begin with the same frame. It is also gated by the
-  // asynchronously asserted core reset, a single AND after the registers.
-  assign ref_ready    = ready_q && enable_q && rst_n;
+  // run and both links begin with the same frame. Only the port is gated by
+  // the asynchronously asserted core reset, a single AND after the
+  // registers, so that the entries' clock gates see the reset at clock
+  // edges alone.
+  assign link_ready   = ready_q && enable_q;
+  assign ref_ready    = link_ready && rst_n;
   assign symbol_ready = symbol_ready_q;
 
 endmodule

@@ -128,11 +128,14 @@ module spine_stage #(
     end
   end
 
-  // The strobes into the tiles are also gated by the asynchronously asserted
-  // core reset, so that no tile takes a beat at the first edge of a reset.
-  // The gate is one AND on a register output, a short and bounded path.
+  // The inbound strobes are also gated by the asynchronously asserted core
+  // reset, so that no tile takes a beat at the first edge of a reset. The
+  // gate is one AND on a register output, a short and bounded path. The
+  // grant is not gated, because a tile's beat goes through the grant
+  // straight back into ret_data_out, which has no reset. A beat sent at
+  // that edge is dropped by ret_valid_out's reset.
   assign tile_frm_valid   = frm_valid_q & {2{rst_n}};
-  assign tile_res_grant   = grant_q & {2{rst_n}};
+  assign tile_res_grant   = grant_q;
   assign tile_vrd_valid   = vrd_valid_q & {2{rst_n}};
   assign tile_vrd_capture = {2{vrd_capture_q}};
   assign tile_frm_cfg     = bus_cfg_out;
