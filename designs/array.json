@@ -79,10 +79,10 @@
       "+test=core_reset",
       "+test=ref_realign,misframed",
       "+test=reg_reset",
-      "+test=csr_core_reset",
-      "+test=reg_abandon",
+      "+test=csr_core_reset,reset_in_perform",
+      "+test=reg_abandon,abandon_held",
       "+test=first_cycle,unwritten_base",
-      "+test=capture_replay",
+      "+test=capture_replay,command_in_frame",
       "+test=backpressure",
       "+test=trace"
     ]

@@ -14,7 +14,8 @@ parts: ordinary operation, limits and errors, and the budgets. Findings R1 to
 R12 come from that review. Findings D1 to D8 were found while the
 specification, the RTL and the layout were made. Cases S1 to S5 come from a
 second review of the plan, made later by reading alone, and each was run on
-the design as it then stood. The table gives each failing case,
+the design as it then stood. Cases S6 to S13 were reported against the built
+design. The table gives each failing case,
 its severity, the fix, and the test or run that covers it. Runs are named as
 BENCH:RUN (see *Testbench runs*) and flow runs by their record in runs/.
 
@@ -146,7 +147,7 @@ BENCH:RUN (see *Testbench runs*) and flow runs by their record in runs/.
      - A register-port reset alone during a long access lets that access's completion acknowledge the next request.
      - High
      - None needed. The core-side handshake registers reset with the register port, the access in progress is dropped, and tile status comes from the polled word, so nothing returns late.
-     - array_tb:reg_abandon, which failed on a copy that leaves the handshake out of that reset
+     - array_tb:abandon_held, which fails on a copy whose handshake the register port's reset no longer clears, by cutting an access that a core reset holds. array_tb:reg_abandon cuts accesses that wait for the status poll or a COMMAND's forwarding. Since no access waits for a link (S12), these end before the next request reaches the core at the bench's clocks, so a copy whose handshake follows the core reset instead now passes both runs.
    * - S5
      - Counted from the edge at the core_clk pin, the clock's route from the west edge leaves under 40 ps of the host outputs' 501 ps.
      - Low
@@ -182,3 +183,13 @@ BENCH:RUN (see *Testbench runs*) and flow runs by their record in runs/.
      - Low
      - Fifteen RTL assertions check those invariants in every run of both benches, each seen to fail once on a copy of the RTL that breaks it (Testbench runs, section 6).
      - Every array and tile bench run
+   * - S12
+     - A COMMAND written while a frame is in flight, even one whose tile is taken but whose reference is missing, waits in the configuration slot until the frame ends, and every later CONTROL, BASE or COMMAND write waits behind it. With run_enable cleared the frame never ends and the port hangs. The COMMAND is also acknowledged before the tile has it, so a TILE_STATUS read right after it can miss its effect.
+     - High
+     - A configuration beat goes ahead of frame beats, also between two beats of a frame, with frm_ready low for that cycle. A COMMAND is acknowledged only after the status poll's full wait from its beat's departure, which covers the way to the farthest tile, so no access waits for a link.
+     - array_tb:command_in_frame, which failed on the RTL before the change
+   * - S13
+     - A core reset that asserts in the cycle in which a register access is performed changes perform between clock edges, and perform drives handshake registers that only the register port's reset clears. The handshake can split, leaving the port hung until reg_rst_n, or acknowledge with mixed read data.
+     - High
+     - The handshake sees the core reset through a two-stage synchronizer. The same was done where the asynchronously asserted core reset reached other registers without a reset by logic: the dealer's outbound beat fields, the reference FIFO's entry clock gates, and the return bus's data through a tile's grant.
+     - RTL assertion handshake_inputs_clocked in every array run, with array_tb:reset_in_perform, which fails with it on a copy that puts the reset back into perform. make reset-reach, which lists 37 registers, clock gates and tile outputs on the RTL before the change (32 in the array's own logic, 5 in the tile behind the gated grant), and none after it.

@@ -1310,6 +1310,93 @@ module array_tb;
     check_tiles(where);
   endtask
 
+  // Every access must be acknowledged within five reg_clk periods plus 24
+  // core_clk periods of its request, whatever the frame and reference links
+  // do. One still waiting after ACK_HANG_CYCLES reg_clk cycles is taken as hung.
+  localparam int ACK_BOUND_REG  = 5;
+  localparam int ACK_BOUND_CORE = 24;
+  localparam int ACK_HANG_CYCLES = 2000;
+
+  task automatic await_ack(int id, int cycles, string what, output logic acknowledged);
+    realtime start;
+    realtime limit;
+    start = $realtime;
+    while (!csr_result.exists(id) && !csr_abandoned.exists(id)) begin
+      limit = (csr_rise_time.exists(id) ? csr_rise_time[id] : start) + cycles * REG_PERIOD_NS;
+      if ($realtime > limit) break;
+      @(negedge reg_clk);
+    end
+    acknowledged = csr_result.exists(id);
+    if (!acknowledged) begin
+      fail($sformatf("%s: no csr_ack within %0d reg_clk cycles of csr_req", what, cycles));
+    end
+  endtask
+
+  // Register write through the model, waited for
+  task automatic store_within(logic [15:0] address, logic [31:0] data, int cycles, string what,
+                              output logic acknowledged);
+    int id;
+    apply_write(address, data);
+    id = csr_push(1'b1, address, data, START_NORMAL);
+    await_ack(id, cycles, what, acknowledged);
+    if (address == REG_CONTROL && !control[0]) begin
+      run_enable_possible = 1'b0;
+    end
+  endtask
+
+  // Tile command through the model, waited for
+  task automatic command_within(int tile, logic [31:0] bits, int cycles, string what, output logic acknowledged);
+    int id;
+    id = csr_next_id;
+    tile_command(tile, bits);
+    await_ack(id, cycles, what, acknowledged);
+  endtask
+
+  // Accesses first to last - 1, none of them across a core reset
+  function automatic void check_ack_times(int first, int last, string where);
+    realtime span;
+    for (int id = first; id < last; id++) begin
+      if (csr_abandoned.exists(id)) continue;
+      if (!csr_ack_time.exists(id)) begin
+        fail($sformatf("%s: access %0d not acknowledged", where, id));
+        return;
+      end
+      span = csr_ack_time[id] - csr_rise_time[id];
+      if (span > ACK_BOUND_REG * REG_PERIOD_NS + ACK_BOUND_CORE * period_ns + 0.01) begin
+        fail($sformatf("%s: access %0d raised at %0.3f ns acknowledged %0.3f ns later, more than %0d reg_clk and %0d core_clk periods",
+                       where, id, csr_rise_time[id], span, ACK_BOUND_REG, ACK_BOUND_CORE));
+        return;
+      end
+    end
+  endfunction
+
+  // One tile against the model. A tile loading a frame is not idle and has
+  // a buffer in LOAD, and whether it has counted that frame as loaded yet
+  // is left unchecked.
+  task automatic check_tile_now(int t, logic loading, logic [31:0] mask, string where);
+    logic [31:0] expected;
+    logic [31:0] result;
+    expected                     = '0;
+    expected[STATUS_HOLD]        = hold_valid[t];
+    expected[STATUS_HOLD_SENT]   = hold_valid[t] && hold_sent[t];
+    expected[STATUS_WAIT]        = wait_numbers[t].size() > 0;
+    expected[STATUS_REPLAY]      = replays_outstanding[t] > 0;
+    expected[STATUS_REPLAY_REF]  = sticky_replay[t];
+    expected[STATUS_RELEASE_REF] = sticky_release[t];
+    expected[STATUS_IDLE]        = !loading;
+    expected[15:8]               = 8'(tile_loaded[t]);
+    expected[23:16]              = 8'(tile_decoded[t]);
+    expected[27:24]              = 4'(tile_last_iter[t]);
+    expected[28]                 = tile_last_conv[t];
+    expected[30:29]              = 2'(3 - int'(hold_valid[t]) - wait_numbers[t].size() - int'(loading));
+    if (loading) mask[15:8] = '0;
+    if (tile_decoded[t] == 0) mask[28:24] = '0;
+    csr_read(REG_TILE_STATUS + 16'(4 * t), result);
+    if ((result & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: TILE_STATUS[%0d] %h, expected %h under mask %h", where, t, result, expected, mask));
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1546,8 +1633,8 @@ module array_tb;
 
   // An access that waits many core cycles is cut by a reset of the register
   // domain alone: a read of the far tile's status, which waits for the
-  // polled status word, or a COMMAND write that waits for the configuration
-  // slot while a frame stalled by its reference holds the outbound bus.
+  // polled status word, or a COMMAND write, which waits until its beat has
+  // reached the tile, here while a frame stalled by its reference is open.
   // Access B, raised in the first reg_clk cycle after the release, must
   // return its own data and take the only acknowledge of the round.
   localparam int ABANDON_ROUNDS   = 4;
@@ -1589,7 +1676,7 @@ module array_tb;
       id_a = csr_push(1'b0, REG_TILE_STATUS + 16'(4 * (TILES - 1)), '0, START_NORMAL);
     end
     while (csr_req !== 1'b1) tick();
-    repeat (slot ? 12 : 2) @(posedge reg_clk);
+    repeat (2) @(posedge reg_clk);
     #3.0;
     if (csr_ack !== 1'b0) begin
       fail($sformatf("round %0d: bench: access A acknowledged before the reset", round));
@@ -1629,6 +1716,68 @@ module array_tb;
       fail($sformatf("round %0d: %0d acknowledges for the abandoned access and access B, expected 1", round,
                      ack_rises - acks));
     end
+  endtask
+
+  // An access held by a core reset is cut by a reset of the register domain
+  // alone, and access B is raised at that release while the core domain is
+  // still in reset. B must be the access performed after the core release:
+  // a handshake that kept access A would perform A in B's place.
+  localparam logic [31:0] HELD_WRITE = 32'h52;
+
+  task automatic run_abandon_held();
+    logic [31:0] result;
+    int          acks;
+    int          id_a;
+    int          id_b;
+    start_run();
+    wait_quiet();
+
+    // Access A, held
+    assert_core_reset();
+    tick(4);
+    id_a = csr_push(1'b1, REG_CONTROL, HELD_WRITE, START_NORMAL);
+    while (csr_req !== 1'b1) tick();
+    repeat (6) @(posedge reg_clk);
+    if (csr_ack !== 1'b0) begin
+      fail("abandon held: bench: access A acknowledged during the core reset");
+    end
+
+    // Register reset alone, access B at its release
+    acks = ack_rises;
+    #1.3;
+    reg_rst_n = 1'b0;
+    id_b = csr_push(1'b0, REG_CONTROL, '0, START_AT_RELEASE);
+    repeat (3) @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+    while (!csr_rise_time.exists(id_b)) tick();
+    repeat (6) @(posedge reg_clk);
+    if (csr_ack !== 1'b0) begin
+      fail("abandon held: access B acknowledged during the core reset");
+    end
+    #(period_ns / 4.0);
+    release_core_reset();
+    tick(3);
+    progress_cycle = cycle;
+
+    csr_wait(id_b);
+    if (!csr_abandoned.exists(id_a)) begin
+      fail("abandon held: bench: access A not abandoned");
+    end
+    if (!csr_complete.exists(id_b) || csr_result[id_b] !== control) begin
+      fail($sformatf("abandon held: access B returned %h, expected CONTROL %h", csr_result[id_b], control));
+    end
+    repeat (20) @(posedge reg_clk);
+    if (ack_rises - acks != 1) begin
+      fail($sformatf("abandon held: %0d acknowledges for the abandoned access and access B, expected 1",
+                     ack_rises - acks));
+    end
+    csr_read(REG_CONTROL, result);
+    if (result !== control) begin
+      fail($sformatf("abandon held: CONTROL %h after the release, expected %h: the abandoned write was performed",
+                     result, control));
+    end
+    final_checks("end of abandon held run");
   endtask
 
   task automatic run_reg_abandon();
@@ -2083,6 +2232,283 @@ module array_tb;
     final_checks("end of unwritten base run");
   endtask
 
+  // A COMMAND while a frame holds a tile and run_enable is clear must not
+  // hold back the CONTROL write that sets run_enable again. The frame is
+  // part-way, or offered with its reference held back, which holds a tile
+  // before any beat is taken.
+  localparam int          HANG_BEAT    = 60;
+  localparam int          HANG_TILE    = 6;
+  localparam logic [31:0] HANG_CONTROL = 32'h0000_0010;
+
+  task automatic start_run_stopped();
+    start_run();
+    configure(SET_WORKLOAD, 1'b0);
+    csr_store(REG_CONTROL, HANG_CONTROL);
+    csr_store(REG_CONTROL, HANG_CONTROL | 32'h1);
+    tiles_busy = 1'b1;
+  endtask
+
+  task automatic command_with_run_stopped(int frame, logic started, string where, output logic acknowledged);
+    logic [31:0] frames_before;
+
+    frames_before = frames_accepted;
+    ref_stop_beat = started ? -1 : 0;
+    send(SET_WORKLOAD, frame);
+    if (started) begin
+      while (!(frame_active && frame_beat >= HANG_BEAT)) tick();
+    end else begin
+      while (!frame_active) tick();
+      tick(20);
+    end
+
+    // run_enable cleared in the frame
+    store_within(REG_CONTROL, HANG_CONTROL, ACK_HANG_CYCLES, {where, ", run_enable cleared"}, acknowledged);
+    if (!acknowledged) return;
+    if (!frame_active || frames_accepted != frames_before + 32'(started)) begin
+      fail($sformatf("%s: bench: %0d frames and %0d beats taken when run_enable cleared", where,
+                     frames_accepted - frames_before, frame_beat));
+    end
+
+    // COMMAND to an idle tile, then run_enable set again
+    command_within(HANG_TILE, COMMAND_CLEAR, ACK_HANG_CYCLES, {where, ", COMMAND"}, acknowledged);
+    if (!acknowledged) return;
+    store_within(REG_CONTROL, HANG_CONTROL | 32'h1, ACK_HANG_CYCLES, {where, ", run_enable set again"}, acknowledged);
+    ref_stop_beat = -1;
+  endtask
+
+  // Every tile holds a captured frame whose record has been sent, and a
+  // frame is paused by its reference part-way to one tile. A COMMAND to an
+  // idle tile, or to the loading tile, shows in TILE_STATUS as soon as it is
+  // acknowledged, and the frame still decodes as the model has it.
+  localparam int    PAUSE_REFERENCE_BEATS = 6;
+  localparam int    STREAM_BEAT           = 100;
+  localparam string PAUSED                = "commands with a frame paused";
+
+  task automatic command_in_paused_frame();
+    int          captured [$];
+    int          clean;
+    int          first;
+    int          loading;
+    int          idle;
+    logic [31:0] result;
+    logic        acknowledged;
+
+    start_run();
+    first         = csr_next_id;
+    ref_stop_beat = -1;
+    auto_release  = 1'b0;
+    cases.copy_to_generated(SET_UNWRITTEN);
+    clean = cases.find_frame(SET_GENERATED, CLASS_CORRECT, 0, 0);
+    for (int k = 0; cases.find_frame(SET_GENERATED, CLASS_MISCORRECTED, 0, k) >= 0; k++) begin
+      captured.push_back(cases.find_frame(SET_GENERATED, CLASS_MISCORRECTED, 0, k));
+    end
+    if (clean < 0 || captured.size() == 0) begin
+      fail("bench: the unwritten set lacks a correct or a miscorrected frame");
+      return;
+    end
+
+    // A miscorrection captured in every tile
+    csr_store(REG_CONTROL, control | 32'h1);
+    tiles_busy = 1'b1;
+    for (int k = 0; k < TILES; k++) begin
+      send(SET_GENERATED, captured[k % captured.size()]);
+    end
+    wait_quiet();
+    for (int t = 0; t < TILES; t++) begin
+      if (!hold_valid[t] || !hold_sent[t]) begin
+        fail($sformatf("bench: tile %0d holds no capture sent in full", t));
+      end
+    end
+    check_tiles("a sent capture in every tile");
+
+    // Frame paused by its reference
+    ref_stop_beat = PAUSE_REFERENCE_BEATS;
+    send(SET_GENERATED, clean);
+    while (!(frame_active && frame_beat == (64 * PAUSE_REFERENCE_BEATS) / 6)) tick();
+    tick(20);
+    loading = -1;
+    for (int t = 0; t < TILES; t++) begin
+      csr_read(REG_TILE_STATUS + 16'(4 * t), result);
+      if (!result[STATUS_IDLE] && loading >= 0) begin
+        fail($sformatf("%s: tiles %0d and %0d both busy with one paused frame", PAUSED, loading, t));
+      end
+      if (!result[STATUS_IDLE]) loading = t;
+    end
+    if (loading < 0) begin
+      fail({PAUSED, ": no tile shows the paused frame loading"});
+      return;
+    end
+    idle = (loading + TILES - 1) % TILES;
+
+    // Release of an idle tile
+    command_within(idle, COMMAND_RELEASE, ACK_HANG_CYCLES, {PAUSED, ", release of an idle tile"}, acknowledged);
+    if (!acknowledged) return;
+    check_tile_now(idle, 1'b0, 32'hFFFF_FFFF, {PAUSED, ", right after the release of an idle tile"});
+
+    // Loading tile: a release taken, one refused, a clear and a refused replay
+    command_within(loading, COMMAND_RELEASE, ACK_HANG_CYCLES, {PAUSED, ", release of the loading tile"}, acknowledged);
+    if (!acknowledged) return;
+    check_tile_now(loading, 1'b1, 32'hFFFF_FFFF, {PAUSED, ", right after the release of the loading tile"});
+    command_within(loading, COMMAND_RELEASE, ACK_HANG_CYCLES, {PAUSED, ", refused release"}, acknowledged);
+    if (!acknowledged) return;
+    check_tile_now(loading, 1'b1, 32'hFFFF_FFFF, {PAUSED, ", right after a refused release"});
+    command_within(loading, COMMAND_CLEAR, ACK_HANG_CYCLES, {PAUSED, ", clear"}, acknowledged);
+    if (!acknowledged) return;
+    check_tile_now(loading, 1'b1, 32'hFFFF_FFFF, {PAUSED, ", right after a clear"});
+    command_within(loading, COMMAND_REPLAY, ACK_HANG_CYCLES, {PAUSED, ", refused replay"}, acknowledged);
+    if (!acknowledged) return;
+    check_tile_now(loading, 1'b1, 32'hFFFF_FFFF, {PAUSED, ", right after a refused replay"});
+
+    // Clear of the loading tile while the frame streams
+    ref_stop_beat = -1;
+    while (frame_active && frame_beat < STREAM_BEAT) tick();
+    command_within(loading, COMMAND_CLEAR, ACK_HANG_CYCLES, {PAUSED, ", clear in the stream"}, acknowledged);
+    if (!acknowledged) return;
+    if (!frame_active) begin
+      fail({PAUSED, ": bench: the frame ended before the clear was acknowledged"});
+    end
+    check_tile_now(loading, 1'b1, 32'h0000_003F, {PAUSED, ", right after a clear in the stream"});
+
+    for (int t = 0; t < TILES; t++) begin
+      if (hold_valid[t]) tile_command(t, COMMAND_RELEASE);
+    end
+    final_checks(PAUSED);
+    if (count_results != TILES + 1) begin
+      fail($sformatf("%s: %0d results, expected %0d", PAUSED, count_results, TILES + 1));
+    end
+    check_ack_times(first, csr_next_id, PAUSED);
+  endtask
+
+  // Both frames of the first part decode together. A hung access is
+  // dropped by the resets of a new start.
+  localparam string STOPPED = "COMMAND with run_enable cleared";
+
+  task automatic run_command_in_frame();
+    logic acknowledged;
+    int   frame;
+    int   first;
+
+    frame = cases.find_frame(SET_WORKLOAD, CLASS_CORRECT, 1, 0);
+    if (frame < 0) begin
+      fail("bench: the workload set lacks a one-iteration frame");
+      return;
+    end
+    start_run_stopped();
+    first = csr_next_id;
+    command_with_run_stopped(frame, 1'b1, {STOPPED, " part-way through a frame"}, acknowledged);
+    if (acknowledged) begin
+      wait_links();
+    end else begin
+      start_run_stopped();
+      first = csr_next_id;
+    end
+    command_with_run_stopped(frame, 1'b0, {STOPPED, " before a frame's first beat"}, acknowledged);
+    if (acknowledged) begin
+      final_checks(STOPPED);
+      check_ack_times(first, csr_next_id, STOPPED);
+    end
+    command_in_paused_frame();
+  endtask
+
+  // A core reset that asserts late in a core_clk cycle, shortly before the
+  // next edge, in each cycle from a CONTROL access's request to beyond its
+  // acknowledge. A read returns the value before the reset or the reset
+  // value, a write is kept or cleared, and either way the access has one
+  // acknowledge and the next access is served.
+  //
+  // Offsets count core_clk edges from the reg_clk edge after the request
+  // rises, where the register port takes it. Counted from the request
+  // itself, the cycle of the access would move by one with the phase of
+  // the two clocks and could be missed.
+  localparam int          PERFORM_FIRST        = -4;
+  localparam int          PERFORM_LAST         = 12;
+  localparam int          PERFORM_RESET_CYCLES = 3;
+  localparam real         PERFORM_PHASE        = 0.8;
+  localparam logic [31:0] PERFORM_READ_VALUE   = 32'h0000_0030;
+  localparam logic [31:0] PERFORM_WRITE_VALUE  = 32'h0000_0052;
+
+  task automatic run_reset_in_perform();
+    realtime     window;
+    realtime     reset_time;
+    realtime     taken_time;
+    realtime     lead;
+    logic [31:0] value;
+    logic [31:0] after;
+    logic        acknowledged;
+    string       where;
+    int          first;
+    int          acks;
+    int          id;
+
+    start_run();
+    window = REG_PERIOD_NS + 4.0 * period_ns;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      value = (kind == 0) ? PERFORM_READ_VALUE : PERFORM_WRITE_VALUE;
+      for (int offset = PERFORM_FIRST; offset <= PERFORM_LAST; offset++) begin
+        where = $sformatf("%s of CONTROL, core reset at offset %0d", (kind == 0) ? "read" : "write", offset);
+        first = csr_next_id;
+        if (kind == 0) begin
+          csr_store(REG_CONTROL, value);
+          check_ack_times(first, csr_next_id, where);
+        end
+
+        // Reset late in the cycle of the given offset
+        acks = ack_rises;
+        id   = csr_push(kind == 1, REG_CONTROL, value, START_NORMAL);
+        @(posedge csr_req);
+        taken_time = $realtime + REG_PERIOD_NS;
+        if (offset < 0) begin
+          do begin
+            @(posedge core_clk);
+          end while ($realtime - offset * period_ns < taken_time);
+        end else begin
+          @(posedge reg_clk);
+          repeat (offset + 1) @(posedge core_clk);
+        end
+        #(PERFORM_PHASE * period_ns);
+        reset_time = $realtime;
+        assert_core_reset();
+        tick(PERFORM_RESET_CYCLES);
+        #(period_ns / 4.0);
+        release_core_reset();
+
+        await_ack(id, ACK_HANG_CYCLES, where, acknowledged);
+        if (!acknowledged) return;
+
+        // The access against the reset, then the next access
+        lead  = reset_time - csr_rise_time[id];
+        first = csr_next_id;
+        csr_read(REG_CONTROL, after);
+        if (ack_rises - acks != 2) begin
+          fail($sformatf("%s: %0d acknowledges for the access and the next one", where, ack_rises - acks));
+        end
+        if (kind == 0) begin
+          if (csr_result[id] !== value && csr_result[id] !== CONTROL_RESET) begin
+            fail($sformatf("%s: read returned %h, neither %h nor the reset value", where, csr_result[id], value));
+          end else if (lead >= window && csr_result[id] !== value) begin
+            fail($sformatf("%s: read raised %0.3f ns before the reset returned %h, expected %h", where, lead,
+                           csr_result[id], value));
+          end
+          if (after !== CONTROL_RESET) begin
+            fail($sformatf("%s: CONTROL reads %h after the reset", where, after));
+          end
+        end else begin
+          if (after !== value && after !== CONTROL_RESET) begin
+            fail($sformatf("%s: CONTROL reads %h, neither %h nor the reset value", where, after, value));
+          end else if (lead >= window && after !== CONTROL_RESET) begin
+            fail($sformatf("%s: write raised %0.3f ns before the reset left CONTROL %h, expected the reset value",
+                           where, lead, after));
+          end
+          control       = after;
+          limit_written = int'(after[7:4]);
+          csr_expect(REG_STATUS, status_expected(1'b1), {where, ", STATUS"});
+        end
+        check_ack_times(first, csr_next_id, where);
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2105,21 +2531,24 @@ module array_tb;
     foreach (runs[r]) begin
       begin_run();
       case (runs[r])
-        "workload":       run_workload();
-        "ref_early":      run_reference(1);
-        "ref_trailing":   run_reference(2);
-        "core_reset":     run_core_reset();
-        "ref_realign":    run_ref_realign();
-        "misframed":      run_misframed();
-        "reg_reset":      run_reg_reset();
-        "csr_core_reset": run_csr_core_reset();
-        "reg_abandon":    run_reg_abandon();
-        "first_cycle":    run_first_cycle();
-        "unwritten_base": run_unwritten_base();
-        "capture_replay": run_capture_replay();
-        "backpressure":   run_backpressure();
-        "trace":          run_trace();
-        default:          fail($sformatf("unknown test %s", runs[r]));
+        "workload":         run_workload();
+        "ref_early":        run_reference(1);
+        "ref_trailing":     run_reference(2);
+        "core_reset":       run_core_reset();
+        "ref_realign":      run_ref_realign();
+        "misframed":        run_misframed();
+        "reg_reset":        run_reg_reset();
+        "csr_core_reset":   run_csr_core_reset();
+        "reg_abandon":      run_reg_abandon();
+        "abandon_held":     run_abandon_held();
+        "first_cycle":      run_first_cycle();
+        "unwritten_base":   run_unwritten_base();
+        "capture_replay":   run_capture_replay();
+        "backpressure":     run_backpressure();
+        "trace":            run_trace();
+        "command_in_frame": run_command_in_frame();
+        "reset_in_perform": run_reset_in_perform();
+        default:            fail($sformatf("unknown test %s", runs[r]));
       endcase
       $display("run %s: %0d frames, %0d results, %0d captures, %0d replays, %0d core cycles", runs[r],
                frames_accepted, count_results, count_captures, count_replays, cycle - run_start_cycle);
