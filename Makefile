@@ -142,6 +142,7 @@ slvt-share: tile-synth array-synth
 ci:
 	$(MAKE) unit
 	$(MAKE) lint
+	$(MAKE) reset-reach
 	$(MAKE) -j 5 --output-sync=target tile-bench array-bench ci-tile ci-array ci-grade
 	$(MAKE) check-banned
 

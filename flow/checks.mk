@@ -56,7 +56,7 @@ CHECK_ARRAY_SETTINGS = NETLIST=$(ARRAY_NETLIST) SDC=$(ARRAY_SDC) BLOCK_LEFS=$(TI
 	BLOCK_LIBS_SS=$(TILE_VIEWS)/nbldpc_tile_SS.lib BLOCK_LIBS_TT=$(TILE_VIEWS)/nbldpc_tile_TT.lib \
 	BLOCK_LIBS_FF=$(TILE_VIEWS)/nbldpc_tile_FF.lib
 
-.PHONY: scan-shift scan-shift-tile scan-shift-array four-state four-state-tile four-state-array \
+.PHONY: scan-shift scan-shift-tile scan-shift-array four-state four-state-tile four-state-array reset-reach \
 	flat-timing targets handoff handoff-tile handoff-array signoff
 
 # ============================================================================
@@ -106,6 +106,39 @@ four-state-tile:
 
 four-state-array:
 	$(call four_state,array,array_four_state_tb)
+
+# ============================================================================
+# Reset reach
+# ============================================================================
+
+# Registers that an asynchronously asserted reset output reaches through
+# logic without clearing them, in the array's own logic with the tile as a
+# box, and in the tile with the array's reset-gated strobes as resets.
+RESET_REACH := $(CHECKS_DIR)/reset_reach
+REACH_COPY  := $(RESET_REACH)/rtl
+REACH_READ  := proc; flatten; opt_clean; opt_dff -nodffe; opt_clean
+REACH_ARRAY = rtl/tile/nbldpc_pkg.sv $(filter-out rtl/tile/%,$(shell python3 scripts/design_files.py designs/array.json))
+REACH_TILE  = $(shell python3 scripts/design_files.py designs/tile.json)
+
+reset-reach:
+	@mkdir -p $(RESET_REACH)
+	python3 scripts/reset_reach.py inputs $(REACH_COPY) rtl/tile/nbldpc_tile.sv \
+	    $(sort $(REACH_ARRAY) $(REACH_TILE))
+	yosys -q -l $(RESET_REACH)/array.log -p "read_slang $(REACH_COPY)/clock_gate_cell.v $(REACH_COPY)/tile_box.sv \
+	    $(addprefix $(REACH_COPY)/,$(REACH_ARRAY)) --top nbldpc_array; $(REACH_READ); \
+	    write_json $(RESET_REACH)/array.json"
+	yosys -q -l $(RESET_REACH)/tile.log -p "read_slang $(REACH_COPY)/clock_gate_cell.v \
+	    $(addprefix $(REACH_COPY)/,$(REACH_TILE)) \
+	    $(shell python3 scripts/design_files.py designs/tile.json --what models) --top nbldpc_tile; $(REACH_READ); \
+	    write_json $(RESET_REACH)/tile.json"
+	status=0; \
+	python3 scripts/reset_reach.py $(RESET_REACH)/array.json nbldpc_array core_rst_sync_n=0 \
+	    --blocks $(RESET_REACH)/tile_resets.txt || status=1; \
+	for reset in handshake_rst_sync_n reg_rst_sync_n; do \
+	    python3 scripts/reset_reach.py $(RESET_REACH)/array.json nbldpc_array $$reset=0 || status=1; done; \
+	python3 scripts/reset_reach.py $(RESET_REACH)/tile.json nbldpc_tile $$(cat $(RESET_REACH)/tile_resets.txt) \
+	    --outputs || status=1; \
+	exit $$status
 
 # ============================================================================
 # Flat timing across the hierarchy
