@@ -75,14 +75,14 @@ Budgets count from the mean clock arrival at the block's registers. The
 chip's paths to and from the block must meet them, so the chip's clock tree
 must reach the ``core_clk`` pin earlier than its own registers by the
 block's insertion delay. The table gives the arrival at the ``core_clk``
-registers of both levels after the pin, from the flat timing of runs 20
-and 23, which gave the same figures.
+registers of both levels after the pin, from the flat timing of run 31
+(*Run 31: register port rebuild*).
 
 ===========  ==================  ==================
 Set          SS                  FF
 ===========  ==================  ==================
-Frozen       571 to 650 ps       368 to 415 ps
-ECO          584 to 669 ps       377 to 427 ps
+Frozen       608 to 686 ps       385 to 428 ps
+ECO          623 to 705 ps       394 to 440 ps
 ===========  ==================  ==================
 
 ======================================  ===========  ===========
@@ -125,14 +125,14 @@ section 4 are absolute and hold at 1.000 ns as they are, the register port
 and reg_clk are unchanged, and scan shift runs at 100 MHz as before. The
 chip's tree must meet the grade's insertion, which the table below gives
 as the arrival at the ``core_clk`` registers of both levels after the pin
-(flat timing of run G13, *Runs G1 to G18*, and of run 27).
+(flat timing of run 31).
 
 =========  ==================
 Corner     Arrival
 =========  ==================
-SS         632 to 695 ps
-TT         477 to 528 ps
-FF         387 to 432 ps
+SS         664 to 718 ps
+TT         498 to 538 ps
+FF         401 to 438 ps
 =========  ==================
 
 Inside the block, the tile's budgets for its trace lanes fell to 540 ps and

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release_notes.rst : releases 1.0 and 1.1 of the decoder array
+.. release_notes.rst : releases 1.0 to 1.2 of the decoder array
 .. ===========================================================================
 
-===================================================
-Thornaby-NBLDPC decoder array, releases 1.0 and 1.1
-===================================================
+========================================================
+Thornaby-NBLDPC decoder array, releases 1.0, 1.1 and 1.2
+========================================================
 
 1 Release
 =========
@@ -16,7 +16,8 @@ clean checkout (run 23, ``runs/release.rst``). Its RTL, constraints and
 layout scripts are those of the frozen point, commit 7a459f9, which build
 the frozen databases and do not change after it. Run 23 built both
 netlists and the DEFs of all four databases byte for byte as the earlier
-runs 20 to 22 did.
+runs 20 to 22 did. Release 1.2 (section 7) changes the array's RTL after
+that point and supersedes the arrays of releases 1.0 and 1.1.
 
 2 Contents
 ==========
@@ -221,3 +222,80 @@ Other limits of the grade:
   release 1.0. Further draws covered at least 132 of the tile's 352 windows
   (run G17) and 1,260 of the array's 3,008 (run G18), all clean outside the
   rules that stock blocks break too.
+
+7 Release 1.2, the register port change
+=======================================
+
+7.1 Release
+-----------
+
+Release 1.2 mends two faults of the array's register port that were found
+in the laid-out design (cases S12 and S13 of the design review). A COMMAND
+written during a frame no longer waits for the frame, and no register access
+waits for the frame, reference or host links. A COMMAND is acknowledged
+once the tile has taken it. The register handshake sees the core reset only
+through a synchronizer, and no register that a reset leaves alone is reached
+by that reset through logic (``make reset-reach``). The interface document
+gives the new rules: a COMMAND can reach a tile between two beats of a
+frame, ``frm_ready`` is low in the cycle in which a register write is
+forwarded, and ``csr_ack`` rises at most five ``reg_clk`` plus 24
+``core_clk`` periods after ``csr_req`` outside a reset.
+
+The change is in the array's RTL alone (commit 234d5f6). The frozen array,
+its ECO on the updated kit and the 1.0 GHz grade's array were rebuilt by new
+runs of their flows from it, with the layout scripts, constraints and ECO
+scripts of releases 1.0 and 1.1 unchanged. Every ECO script still runs in
+the new builds: on the updated kit the frozen array again met every limit,
+so its ECO changed no cell, and the grade array's timing ECO took one round
+of seven cells (four hold buffers added, three cells resized) where it had
+taken 90. The tiles' RTL, netlists and layouts are unchanged, byte for
+byte. *Runs 31 and 32: register port rebuild* records the runs.
+
+7.2 Sign-off
+------------
+
+The table gives the verdict of each level in run 32, on the databases of
+commit 234d5f6's RTL.
+
+==========  ==============  =============================================
+Level       Verdict         Open
+==========  ==============  =============================================
+tile        SIGNOFF PASS    nothing
+tile_eco    SIGNOFF OPEN    frozen (tool row)
+array       SIGNOFF OPEN    mutants (tool row)
+array_eco   SIGNOFF OPEN    mutants and frozen (tool rows), and levels from
+                            tile_eco's OPEN
+tile_1ghz   SIGNOFF PASS    nothing
+array_1ghz  SIGNOFF FAIL    record alone: cell area 3,687.4 um2 against the
+                            3,814.4 recorded before the change; the figure
+                            is renewed and no whole run has been made since
+                            (section 7.3); mutants open (tool row)
+==========  ==============  =============================================
+
+Every own check of the three sets passed on these databases: scan shift
+through every chain, the four-state runs, flat timing and skew (setup
++63.2, +50.6 and +9.7 ps, hold +6.9, +7.5 and +7.0 ps, skew 77.3, 82.5
+and 54.4 ps for the frozen, ECO and 1.0 GHz sets), the targets, banned
+cells, the ECO layouts against the frozen ones, the reset reach, and the
+hand-off views of each set.
+
+7.3 Open items
+--------------
+
+The rows of sections 4 and 6.4 stand, with the figures of run 32: 21 of 30
+mutants on the three arrays, with the same line from the command, and the
+frozen check of both ECO levels. Other limits of this release:
+
+* The grade array's whole sign-off run failed its record check alone, on a
+  cell area 3.3% under the figure recorded before the change. The figure
+  is renewed in the sign-off record; a whole run of the grade array that
+  shows the verdict on it is still to be made.
+* The array bench now takes longer than the 40 s that the command advises:
+  44 to 48 s in the array sign-offs of run 32, and 59 to 70 s beside a tile
+  run in run 31. The runs of cases S12 and S13 add 34,562 cycles to its
+  251,181.
+* The grade's array keeps +5.7 ps of setup at SS on a trace lane's input
+  port in the sign-off's own timing, and +9.7 ps in flat timing, against
+  +20.5 and +23.3 ps before the change.
+* The arrays of commit 234d5f6 have had only the deck's own draw of DRC
+  windows, one fifth of the die.

@@ -96,6 +96,16 @@ G18  Array DRC draws, seeds 1 and 2  9160ae6    .             .         .       
 30   make signoff: own checks, all   1970675    .             0 (+23)   0         0 (+5.5)   .         .      .            release_1ghz
 30   make signoff: array             1970675    24,689        0 (+87)   0         0 (+8.4)   0         0      3,771        release_1ghz
 30   make signoff: array_eco, stop   1970675    .             .         .         .          .         .      .            release_1ghz
+31   Array build, frozen, final      234d5f6    25,002        0 (+72)   0         0 (+8.6)   0         0      3,767        register_port
+31   Array build, 1.0 GHz, final     234d5f6    23,280        0 (+6)    0         0 (+4.1)   0         0      3,687        register_port
+31   Sign-off: tile, tile_eco        7a9d419    53,687        0 (+120)  0         0 (+7.8)   0         0      7,514        register_port
+31   Sign-off: tile_1ghz             56ef2b3    54,556        0 (+45)   0         0 (+10.2)  0         0      7,545        register_port
+31   Own checks, three sets          56ef2b3    .             0 (+10)   0         0 (+6.9)   .         .      .            register_port
+31   Sign-off: array, first run      56ef2b3    25,002        0 (+72)   0         0 (+8.6)   0         0      3,767        register_port
+31   Sign-off: array again, grade    56ef2b3    .             .         .         .          .         .      .            register_port
+32   make signoff steps: array       56ef2b3    25,002        0 (+72)   0         0 (+8.6)   0         0      3,767        register_port
+32   Sign-off: array_eco             56ef2b3    25,002        0 (+66)   0         0 (+9.4)   0         0      3,767        register_port
+32   Sign-off: array_1ghz            56ef2b3    23,280        0 (+6)    0         0 (+4.1)   0         0      3,687        register_port
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.
