@@ -17,7 +17,7 @@ array,timed_endpoints,29396
 array,wire_length_um,428951
 array_1ghz,bench_elementary_units,4
 array_1ghz,bench_iteration_cycles,4751
-array_1ghz,cell_area_um2,3814.36
+array_1ghz,cell_area_um2,3687.38
 array_1ghz,core_area_um2,296284
 array_1ghz,die_area_um2,298990
 array_1ghz,excepted_endpoints,284
