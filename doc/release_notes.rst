@@ -249,13 +249,15 @@ the new builds: on the updated kit the frozen array again met every limit,
 so its ECO changed no cell, and the grade array's timing ECO took one round
 of seven cells (four hold buffers added, three cells resized) where it had
 taken 90. The tiles' RTL, netlists and layouts are unchanged, byte for
-byte. *Runs 31 and 32: register port rebuild* records the runs.
+byte. *Runs 31 to 33: register port rebuild* records the runs.
 
 7.2 Sign-off
 ------------
 
-The table gives the verdict of each level in run 32, on the databases of
-commit 234d5f6's RTL.
+The table gives the verdict of each level on the databases of commit
+234d5f6's RTL: the grade's in run 33, after the grade array's recorded cell
+area was renewed, and the others in run 32. Run 33 rebuilt the grade's
+layouts byte for byte as run 32.
 
 ==========  ==============  =============================================
 Level       Verdict         Open
@@ -266,10 +268,7 @@ array       SIGNOFF OPEN    mutants (tool row)
 array_eco   SIGNOFF OPEN    mutants and frozen (tool rows), and levels from
                             tile_eco's OPEN
 tile_1ghz   SIGNOFF PASS    nothing
-array_1ghz  SIGNOFF FAIL    record alone: cell area 3,687.4 um2 against the
-                            3,814.4 recorded before the change; the figure
-                            is renewed and no whole run has been made since
-                            (section 7.3); mutants open (tool row)
+array_1ghz  SIGNOFF OPEN    mutants (tool row)
 ==========  ==============  =============================================
 
 Every own check of the three sets passed on these databases: scan shift
@@ -286,13 +285,14 @@ The rows of sections 4 and 6.4 stand, with the figures of run 32: 21 of 30
 mutants on the three arrays, with the same line from the command, and the
 frozen check of both ECO levels. Other limits of this release:
 
-* The grade array's whole sign-off run failed its record check alone, on a
-  cell area 3.3% under the figure recorded before the change. The figure
-  is renewed in the sign-off record; a whole run of the grade array that
-  shows the verdict on it is still to be made.
-* The array bench now takes longer than the 40 s that the command advises:
-  44 to 48 s in the array sign-offs of run 32, and 59 to 70 s beside a tile
-  run in run 31. The runs of cases S12 and S13 add 34,562 cycles to its
+* The grade array's recorded cell area was renewed after the change: in
+  run 32 its record check failed alone, on a cell area 3.3% under the
+  figure recorded before it (3,687.4 against 3,814.4 um2). Run 33 passed
+  the record check on the renewed figure.
+* The array bench takes longer than the 40 s that the command advises
+  when another run shares the machine: 44 to 48 s in the array sign-offs
+  of run 32, and 59 to 70 s beside a tile run in run 31. The grade array's
+  sign-off alone on 14 cores took 29.5 s (run 33). The runs of cases S12 and S13 add 34,562 cycles to its
   251,181.
 * The grade's array keeps +5.7 ps of setup at SS on a trace lane's input
   port in the sign-off's own timing, and +9.7 ps in flat timing, against

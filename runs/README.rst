@@ -106,6 +106,8 @@ G18  Array DRC draws, seeds 1 and 2  9160ae6    .             .         .       
 32   make signoff steps: array       56ef2b3    25,002        0 (+72)   0         0 (+8.6)   0         0      3,767        register_port
 32   Sign-off: array_eco             56ef2b3    25,002        0 (+66)   0         0 (+9.4)   0         0      3,767        register_port
 32   Sign-off: array_1ghz            56ef2b3    23,280        0 (+6)    0         0 (+4.1)   0         0      3,687        register_port
+33   make signoff steps, grade set   3646e68    54,556        0 (+45)   0         0 (+10.2)  0         0      7,545        register_port
+33   Sign-off: array_1ghz            3646e68    23,280        0 (+6)    0         0 (+4.1)   0         0      3,687        register_port
 ===  ==============================  =========  ============  ========  ========  =========  ========  =====  ===========  ===========
 
 A figure in parentheses is the worst slack where no endpoint fails.
